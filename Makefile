@@ -54,6 +54,21 @@ layout:
 handoff: weyburn_rcx_handoff
 
 # ----------------------------------------------------------------------------
+# Hand-off checks and power
+# ----------------------------------------------------------------------------
+.PHONY: views check_views power_report
+
+# The text views of build/handoff into views/, for commit
+views: weyburn_rcx_views
+
+check_views: weyburn_rcx_check_views
+
+# TOP_RUN and PORT_RUN name the runs of the two routed databases, for
+# example T08 and P05, because the report names the run of every figure.
+power_report:
+	bash scripts/power_report.sh $(TOP_RUN) $(PORT_RUN)
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # The whole signoff run of each level, then the project's own checks on the

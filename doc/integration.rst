@@ -12,18 +12,19 @@ Weyburn-RCX Integration Notes
 Weyburn-RCX is delivered as one hard macro, weyburn_rcx, in ASAP7. It contains
 both rcx_port partitions (u_port0 and u_port1) and the eight fakeram_256x64
 band FIFO SRAMs, and it is built for 1.0625 GHz on clk_dsp. Its behaviour is
-given in the Weyburn-RCX Replay Crossbar Datasheet and its ports and registers
-in the Weyburn-RCX Interface.
+given in the Weyburn-RCX Replay Crossbar Datasheet and its ports, registers
+and ordering rules in the Weyburn-RCX Interface. Every figure that depends on
+the layout is collected in section 10, so that a new floorplan changes them
+in one place.
 
 The views are built by ``make handoff`` into ``build/handoff/`` from the
-routed top, which ``make layout`` builds from a clean checkout. The timing
-views are written one corner to a session, from the functional SDC without
-its boundary driver, with the extracted parasitics and the built clock tree.
-The GDS holds both partitions merged. The views are build outputs and are
-never committed.
-Every figure that depends on the layout (outline, pin coordinates, insertion
-delay, timing arcs, power and IR drop) is read from the views and the run
-records of the same build.
+routed top that ``make layout`` leaves in ``build/weyburn_rcx``. Each timing
+view is written in a session that holds its own corner only, from the
+functional SDC without its boundary driver, with the top's extracted
+parasitics and its built clock tree. The LEF is an abstract of the routed top
+with every used layer blocked. The GDS holds both partitions merged. The
+views are build outputs and are never committed, and they carry the figures
+of the database they were built from (section 11).
 
 The hand-off views are listed below.
 
@@ -40,20 +41,42 @@ weyburn_rcx.func.sdc        block constraints, mode func
 weyburn_rcx.shift.sdc       block constraints, mode shift
 ==========================  ==================================================
 
-The PDK provides fakeram_256x64 as LEF and Liberty only, so the GDS references
-the SRAM cell without its layout. Its Liberty is typical only, and any
-timing figure through an SRAM is an estimate.
+The netlist and SPEF cover the top level, in which each partition is an
+instance of its own view. The PDK provides fakeram_256x64 as LEF and Liberty
+only, so the GDS references the SRAM cell without its layout. Its Liberty is
+typical only and stands in at both corners, so every timing figure through
+an SRAM is an estimate.
 
-2. Clocks and resets
-====================
+2. Pins
+=======
 
-2.1 Clocks
-----------
+The pins are grouped by edge as below. Signal pins on the west and east edges
+are on M4 and those on the south edge on M5. The north edge has no pins. The
+coordinates are given in section 10, and the LEF holds the position of each
+pin.
 
-clk_dsp enters on the south edge at the southwest corner, on M5. pclk enters
-on the south edge and is asynchronous to clk_dsp. Each crossing between them
-is synchronized inside the macro, and the chip constraints must declare the
-two clocks asynchronous.
+=====================  ======================================================  =====
+Edge                   Pins                                                    Count
+=====================  ======================================================  =====
+West                   ``s_axis_tvalid``, ``s_axis_tdest``, ``s_axis_tdata``,  77
+                       ``s_axis_tready``, ``fifo_below_half``
+East, north half       ``dac0_i``, ``dac0_q``, ``dac0_valid``                  29
+East, south half       ``dac1_i``, ``dac1_q``, ``dac1_valid``                  29
+South, west end        ``clk_dsp``, then ``rst_dsp_n``                         2
+South                  ``pclk``, ``presetn``, ``play_start``, the APB pins,    104
+                       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+=====================  ======================================================  =====
+
+The 241 signal pins face their neighbours in the data flow. The replay DMA
+sits to the west, the DAC pairs to the east, and the timing block and the APB
+bus to the south. Every south pin lies west of the partitions.
+
+3. Clocks
+=========
+
+clk_dsp enters at the southwest corner and pclk on the south edge. The two are
+asynchronous. Each crossing between them is synchronized inside the macro,
+and the chip constraints must declare the clocks asynchronous.
 
 The clocks in each mode are listed below.
 
@@ -64,40 +87,50 @@ clk_dsp    1062.5 MHz       100 MHz         28 ps, 8 ps
 pclk       100 MHz          100 MHz         28 ps, 8 ps
 =========  ===============  ==============  ==================================
 
+The chip clock tree must treat the clk_dsp and pclk pins as sinks that carry
+the macro's own insertion delay. The Liberty views give it at each corner as
+clock tree path arcs, and the measured clk_dsp figures are in section 10. The
+insertion and skew limits of the Datasheet, section 13, apply over the
+registers of both levels, counted from the clk_dsp pin. Each port clock gate
+sits beside the clock pin and feeds its partition through a branch of the
+same length as the other port's.
+
 ``scan_en`` and ``test_mode`` must be held low in mode func, where the block
 constraints treat them as constants.
 
-2.2 Resets
-----------
+4. Resets
+=========
 
 ``rst_dsp_n`` resets the clk_dsp domain and ``presetn`` the pclk domain. Each
-is asserted asynchronously and released through a synchronizer. The chip
-can drive them from any clock and release them in either order. Both clocks
-must run while either reset is low, because each minimum length covers
-synchronizers in both domains. The effect of each reset alone is given in the
-Weyburn-RCX Replay Crossbar Datasheet, section 11.3.
+is asserted asynchronously and released through a synchronizer, so the chip
+can drive them from any clock and release them in either order. Both reset
+pins act on any low pulse, so they must be driven free of glitches. Both
+clocks must run while either reset is low, because each minimum length covers
+synchronizers in both domains.
 
-The requirements on the chip reset controller are listed below.
+The requirements on the chip reset controller are listed below. What each
+minimum covers, and the behaviour of the ports at each reset, are given in
+the Weyburn-RCX Interface, sections 3 and 4.5.
 
 ==========  ===============================  =================================
-Reset       Minimum low time                 Behaviour at the boundary
+Reset       Minimum low time                 After release
 ==========  ===============================  =================================
-rst_dsp_n   4 pclk plus 8 clk_dsp cycles     ``s_axis_tready`` falls at once
-            (48 ns at nominal clocks)        and rises within 8 clk_dsp cycles
-                                             of release. DAC outputs are zero
-                                             within 4 clk_dsp cycles.
-presetn     6 pclk cycles (60 ns)            ``apb_pready`` stays low for up
-                                             to 5 pclk cycles after release.
+rst_dsp_n   4 pclk plus 8 clk_dsp cycles     The FIFOs are empty and ARM is
+            (48 ns at nominal clocks)        clear. The DMA restarts its
+                                             recording.
+presetn     6 pclk cycles (60 ns)            The staged set is at its reset
+                                             values and is written again
+                                             before the next commit.
 ==========  ===============================  =================================
 
-3. Boundary timing
+5. Boundary timing
 ==================
 
 Each budget below is the delay outside the macro, counted from the mean
 arrival of the clock at the macro's registers rather than at the clock pin.
-The minimum external delay is zero for every port. Budgets marked "design" are
-this design's choice where the requirements leave a port open, and they bind
-the chip like the others.
+The minimum external delay is zero for every port. Budgets marked "design"
+are this design's choice where the requirements leave a port open, and they
+bind the chip like the others.
 
 The budgets in mode func are listed below.
 
@@ -113,133 +146,40 @@ Scan chains 0 to 7         clk_dsp  200 ps (design)     200 ps (design)
 Scan chain 8               pclk     4.0 ns (design)     4.0 ns (design)
 =========================  =======  ==================  ======================
 
-The chip clock tree must treat the clk_dsp and pclk pins as sinks that carry
-the macro's insertion delay, which is at most 350 ps and is given for each
-corner by the Liberty views. The scan pins should be held static in mode func.
 In mode shift the stream, flag, DAC and start budgets stay as above, and the
-scan pins and both resets get 4.0 ns. In mode func the resets have no budget,
-because their assertion is asynchronous and their release is synchronized
-inside.
+scan pins and both resets get 4.0 ns. In mode func the resets have no
+budget, because their assertion is asynchronous and their release is
+synchronized inside. The macro bounds its own path from each reset pin to
+its synchronizer and ready gating to one clk_dsp period.
 
-4. Software bring-up
-====================
-
-4.1 Start of playback
----------------------
-
-A commit carries the whole staged set of the Weyburn-RCX Interface, section 2,
-and the set keeps its values, so only changed registers need writing. Playback
-is started as follows.
-
-1. Hold both resets for their minimum lengths and release them. Wait until
-   STATUS.DSP_RESET reads 0. ID reads 0x5243_5801.
-2. Write SLOT_CFG, NCO_FREQ and GAIN, and CTRL with PORT_EN and SLOT_EN.
-3. Write COMMIT with GO set (0x1) and poll COMMIT bit 0 until PENDING reads
-   0. Writes issued while PENDING is set complete with ``apb_pslverr`` high
-   and change nothing.
-4. Let the DMA preload the bands (section 5).
-5. Set CTRL.ARM and commit again. STATUS.ARMED then reads 1. ARM may also be
-   carried by the commit of step 3.
-6. Pulse ``play_start`` for at least one clk_dsp cycle. STATUS.RUNNING reads
-   1, and the first valid sample leaves 60 cycles after the edge that
-   samples the strobe, on both ports.
-
-4.2 Changes during playback
----------------------------
-
-An untimed commit applies at the first frame boundary after it reaches the
-clk_dsp side, and software cannot tell which frame that is. A change that must
-land on a known frame is written with COMMIT_FRAME set to the target frame
-index, followed by COMMIT with GO and TIMED set (0x3). Frame f starts 2 + 16f
-cycles after the play_start edge (15.06 ns per frame), and the index wraps
-every 65,536 frames. The index cannot be read over APB, and software derives
-its target from the time of play_start.
-
-From the APB write, the request needs up to one pclk cycle to leave the
-register, two clk_dsp synchronizer stages and four steady cycles, about two
-frames in all, so a target at least four frames ahead is safe. A timed commit that misses its frame applies only after the next wrap
-(about 987 us). Until then PENDING stays set, any write to the staged set is
-refused, and only a reset cancels the commit.
-
-Playback is stopped by clearing CTRL.ARM and committing. Frames before the
-boundary where the commit applies still leave both ports, and ``dacN_valid``
-is low from then on. STATUS.RUNNING reads 0. A later ARM commit and
-``play_start`` resume the bands where they stopped.
-
-4.3 New recording
------------------
-
-The band FIFOs are flushed before a new recording as follows.
-
-1. Stop playback as above and wait until PENDING reads 0. Read STATUS if its
-   UNDERFLOW and ALIGN_LOST bits are needed, because the flush clears them.
-2. Halt the DMA. It must send nothing from here until step 4 is complete.
-3. Write COMMIT with GO and FLUSH set (0x5) and poll PENDING.
-4. Read STATUS.FLUSH_REFUSED. It is set when a port still held a valid frame
-   from the last playback, and then step 3 is repeated.
-5. Restart the DMA and continue from step 4 of section 4.1.
-
-5. DMA flow control
-===================
-
-A band plays one stream word every 64 cycles, and the eight bands together one
-word every 8 cycles. The stream accepts at most one word every 2 cycles, which
-leaves the DMA a factor of four in hand. ``fifo_below_half[b]`` is high while
-band b holds fewer than 128 words, and the DMA should send words for a band
-while its flag is high. When the flag rises the band still holds about 8,192
-cycles (7.7 us) of samples, which bounds the DMA's response time. All eight
-bands drain in lockstep while playback runs, routed or not, and all of them
-must be fed. Before ``play_start`` each band should be preloaded until its
-flag falls.
-
-A word for a full band waits at the head of the two-word skid buffer, which
-then fills and holds ``s_axis_tready`` low for the whole stream. A DMA that ignores the
-flags therefore holds back the other bands, which can then underflow. While
-playback is stopped such a stall lasts until a flush.
-
-A band that has no word when one is due plays four zero samples in its place
-and sets its STATUS.UNDERFLOW bit. The late words of that band are then
-discarded as they arrive, one for each miss, to keep the band aligned with the
-others, and the DMA keeps sending in order. More than 15 outstanding misses
-set the band's STATUS.ALIGN_LOST bit. The band is then out of alignment, and
-playback must be stopped and flushed. Both bits are sticky and clear at
-``play_start``, at a flush and at a clk_dsp reset.
-
-6. Floorplan and power
-======================
-
-The outline is a 2:1 rectangle with its long side east-west. Its size is set
-in the top flow settings, and the LEF is the reference for the delivered
-outline and the pin positions. Pin edges follow the
-Weyburn-RCX Interface, section 1, with DAC port 0 in the north half of the
-east edge and all south pins west of the partitions.
+6. Power
+========
 
 The macro has one supply domain with the nets VDD and VSS. Its grid runs from
-M1 and M2 rails through M5, M6 and M7 straps to M8 and M9 straps at a 9 um
-pitch for each net over the whole die. The M9 straps are the supply pins.
-Signals use M1 to M7 and M8 and M9 carry power only, and no chip signal can
-cross the macro.
+M1 and M2 rails through M5, M6 and M7 straps to M8 and M9 straps over the
+whole die, and the M9 straps are the supply pins. The partitions take their
+supply on their own M7 straps from the M8 straps above. Signals use M2 to M7
+at the top and M2 to M6 in the partitions, M8 and M9 carry power only, and no
+chip signal can cross the macro.
 
 The static IR-drop limit is 2.5% per rail. The top level takes 2.0% from the
-bumps to the partition pins and rcx_port takes 0.5%. The analysis feeds the M9
-straps from 16 um bump pads at a 36 um pitch for each rail, with each VSS bump
-at the centre of a square of VDD bumps.  The chip bump plan must be at least
-as dense over the macro, and any drop ahead of the bumps belongs to the chip
-budget. Each SRAM is counted as 0.8 mW spread over its area. The power and
-IR-drop figures for full load, idle and partial load are given by the run
-records.
+bumps to the partition pins and rcx_port takes 0.5%. The analysis feeds the
+M9 straps from bump pads placed on a square grid for each rail, with each VSS
+bump at the centre of a square of VDD bumps, at the pitch and pad size of
+section 10. The chip bump plan must be at least as dense over the macro, and
+any drop ahead of the bumps belongs to the chip budget. Each SRAM is counted
+as 0.8 mW spread over its area.
 
 7. Scan
 =======
 
-Scan is not yet inserted. The netlist holds plain flip-flops, mapped for a
-later swap to scan flops, and ``scan_out`` is tied low. The plan is full scan
-on nine chains, driven in mode shift with ``scan_en`` and ``test_mode`` high
-and both clocks at 100 MHz. ``scan_en`` opens the clock gates through its SE
-pin, ``test_mode`` bypasses the reset synchronizers, and the SRAMs are held
-disabled.
+Scan is full, on nine chains, and the routed netlists hold it. Mode shift
+runs with ``scan_en`` and ``test_mode`` high and both clocks at 100 MHz.
+``scan_en`` opens every clock gate through its SE pin, ``test_mode`` bypasses
+the reset synchronizers, so the tester drives both resets directly, and the
+SRAMs are held disabled.
 
-The planned chains are listed below.
+The chains are listed below. Their lengths are in section 10.
 
 ======  =======  ============================================================
 Chain   Clock    Contents
@@ -250,5 +190,177 @@ Chain   Clock    Contents
 8       pclk     top-level pclk registers
 ======  =======  ============================================================
 
-The clk_dsp chains are balanced within 20%. The reset synchronizers and the
-first stage of each crossing synchronizer stay off the chains.
+The ASAP7 scan flop has only an inverting output, so each stage inverts and a
+chain of odd length returns its input inverted. The clk_dsp chains are
+balanced within 20%. The reset synchronizers and the first stage of each
+crossing synchronizer stay off the chains.
+
+8. Software bring-up
+====================
+
+8.1 Start of playback
+---------------------
+
+A commit carries the whole staged set, and the set keeps its values, so only
+changed registers need writing. Playback is started as follows.
+
+1. Release both resets after their minimum lengths and wait until
+   STATUS.DSP_RESET reads 0. ID reads 0x5243_5801.
+2. Write SLOT_CFG, NCO_FREQ and GAIN, and CTRL with PORT_EN and SLOT_EN.
+3. Write COMMIT with GO set (0x1) and poll COMMIT until PENDING reads 0.
+4. Let the DMA preload every band until its flag falls (section 9).
+5. Set CTRL.ARM and commit again. STATUS.ARMED then reads 1. ARM may also be
+   carried by the commit of step 3.
+6. Pulse ``play_start`` for at least one clk_dsp cycle. STATUS.RUNNING reads
+   1, and the first valid sample leaves on both ports after the latency L of
+   the Datasheet, section 3.
+
+8.2 Changes during playback
+---------------------------
+
+An untimed commit applies at the first frame boundary after it reaches the
+clk_dsp side, and software cannot tell which frame that is. A change that
+must land on a known frame is written with COMMIT_FRAME set to the target
+frame index, followed by COMMIT with GO and TIMED set (0x3). The index cannot
+be read over APB, so software derives its target from the time of
+``play_start`` and the frame timing of the Datasheet, section 3. A frame lasts
+16 clk_dsp cycles (15.06 ns), and the index wraps every 65,536 frames
+(987 us).
+
+The request takes up to one pclk cycle to leave the register, two clk_dsp
+synchronizer stages and four steady cycles, about two frames in all, so a
+target at least four frames ahead is safe. A timed commit that misses its
+frame applies only after the next wrap. Until then PENDING stays set and every
+staged write is refused, and only a reset cancels the commit.
+
+Playback is stopped by clearing CTRL.ARM and committing. Frames before the
+boundary where the commit applies still leave both ports, and STATUS.RUNNING
+then reads 0. A later ARM commit and ``play_start`` resume the bands where
+they stopped.
+
+8.3 New recording
+-----------------
+
+The band FIFOs are flushed before a new recording as follows.
+
+1. Stop playback as above and wait until PENDING reads 0. Read the UNDERFLOW
+   and ALIGN_LOST bits of STATUS first if they are needed, because the flush
+   clears them.
+2. Halt the DMA. It sends nothing from here until step 4 is complete.
+3. Write COMMIT with GO and FLUSH set (0x5) and poll PENDING.
+4. Read STATUS.FLUSH_REFUSED. It is set when a port still held a valid frame
+   from the last playback, and step 3 is then repeated.
+5. Restart the DMA and continue from step 4 of section 8.1.
+
+9. DMA flow control
+===================
+
+A band plays one stream word every 64 cycles, and the eight bands together one
+word every 8 cycles. The stream accepts at most one word every 2 cycles, which
+leaves the DMA a factor of four in hand. ``fifo_below_half[b]`` is high while
+band b holds fewer than 128 words, and the DMA should send words for a band
+while its flag is high. When the flag rises the band still holds 128 words,
+8,192 cycles (7.7 us) of samples, which bounds the DMA's response time. All
+eight bands drain in lockstep while playback runs, routed or not, and all of
+them must be fed.
+
+A word for a full band waits in the two-word skid buffer, which then fills
+and holds ``s_axis_tready`` low for the whole stream. A DMA that ignores the
+flags therefore holds back the other bands, which can then underflow. While
+playback is stopped such a stall lasts until a flush.
+
+A band that has no word when one is due plays four zero samples in its place
+and sets its STATUS.UNDERFLOW bit. The late words of that band are then
+discarded as they arrive, one for each miss, to keep the band aligned with
+the others, and the DMA keeps sending in order. More than 15 outstanding
+misses set the band's STATUS.ALIGN_LOST bit. The band is then out of
+alignment, and playback must be stopped and flushed.
+
+10. Layout figures
+==================
+
+The figures below depend on the floorplan and the routed database. Each names
+the run that made it, and the pin and bump figures are derived in the
+paragraphs after the table from the die of run T02 and the committed pin and
+bump scripts. Every other section refers to this one.
+
+=========================================  ==============================  ======
+Figure                                     Value                           Source
+=========================================  ==============================  ======
+Die outline                                259.20 x 129.60 um (2:1)        T02
+Core, 1.08 um margin on each side          257.04 x 127.44 um              T02
+Flat starting utilization                  48.2%                           T02
+Partition outline (u_port0, u_port1)       146.07 x 61.02 um               T02
+``clk_dsp`` pin, south edge, M5            x = 5.004 um                    10.1
+``rst_dsp_n`` pin, south edge, M5          x = 5.484 um                    10.1
+Other south pins                           x = 5.964 to 101.224 um         10.1
+DAC port 0 pins, east edge                 y = 64.80 to 129.60 um          10.1
+DAC port 1 pins, east edge                 y = 0 to 64.80 um               10.1
+clk_dsp insertion, SS, mean and latest     305.5 ps, 338.7 ps              T08
+clk_dsp insertion, FF, mean and latest     197.4 ps, 216.1 ps              T08
+clk_dsp skew, SS and FF                    55.1 ps, 36.4 ps                T08
+Clean-build latest insertion, SS and FF    366.7 ps, 240.7 ps              T09
+Partition mean insertion from its pin, SS  150 ps                          P04
+Bump pitch for each rail, pad size         36 um, 16 um                    T08
+Bumps over the die                         28 VDD, 18 VSS                  10.2
+M8 and M9 strap pitch for each net         9 um                            T08
+Static IR drop, top, VDD and VSS           0.58%, 1.16%                    T08
+Static IR drop, partition, VDD and VSS     0.41%, 0.42%                    P05
+Standard-cell power at TT, sustained       41.57 mW                        T08
+Standard-cell power at TT, idle, partial   1.78 mW, 19.71 mW               T08
+SRAM power at TT (estimate)                23.91 mW                        T08
+Scan chain lengths, chains 0 to 5          1,401 to 1,402 flops            T08
+Scan chain lengths, chains 6, 7 and 8      1,622, 1,623 and 409 flops      T08
+=========================================  ==============================  ======
+
+Insertion is measured from the clk_dsp pin over the registers of both levels.
+The power figures come from the routed netlists and parasitics, with the
+activity of the sustained, idle and partial workloads. The SRAM figure rests on
+the typical-only SRAM model, which does not follow the chip enable, so it is
+the same in every workload.
+
+10.1 Pin coordinates
+--------------------
+
+The pin script places ``clk_dsp`` on the first M5 track at or east of
+x = 5 um. M5 tracks lie at 0.012 + 0.048n um, so that is track 104 at
+5.004 um. ``rst_dsp_n`` sits ten tracks further east, at 5.484 um. The other
+south pins start twenty tracks east of ``clk_dsp``, at 5.964 um, and end at
+the east edge of the SRAM field, at 101.224 um. That edge lies at the core
+margin (1.08 um), the input strip (3.24 um), four SRAMs (4 x 16.72 um) and
+two pin channels (2 x 15.012 um) from the west edge of the die. The DAC pins
+of port 0 take the north half of the east edge and those of port 1 the south
+half, split at half the die height. The west pins lie on the west edge
+wherever the pin placer puts them.
+
+10.2 Bumps
+----------
+
+The IR-drop analysis puts 16 um pads on a 36 um square grid for each rail,
+centred on the die and each at least half a pad inside its edges, with the
+VSS grid offset by half a pitch in both directions. The pitch is four M9
+strap pitches, so every pad covers a strap of its own net. On the die of
+T02 that gives 7 x 4 VDD and 6 x 3 VSS bumps.
+
+11. Known limits
+================
+
+The limits below stand at this checkout.
+
+* The top is not yet signed off from a clean build. Run T08 gives SIGNOFF PASS
+  on a placement made from earlier partition views. A clean ``make layout``
+  (T09) places the top again and misses the insertion limit at SS and hold at
+  FF on two endpoints. A clean build of this checkout gives the T09 database,
+  and views made from it carry its timing.
+* The flat starting utilization is below the 54% of the requirements, with
+  the partitions sized at 55% after scan.
+* The block is about 73,450 cells after synthesis (T01, P02) against a
+  planned 51,000, at TAPS = 3.
+* The SRAM model is typical only, so every timing and power figure through an
+  SRAM is an estimate, and the GDS holds no SRAM layout.
+* No run measures the pclk insertion delay. The Liberty views give it.
+* The kit has no antenna rules and no LVS deck. The sign-off reports antenna
+  as not applicable and traces metal and vias to the cells' pins.
+* A word for a full band stalls every band (section 9), and a timed commit
+  that misses its frame holds PENDING for a whole wrap of the frame index
+  (section 8.2).

@@ -159,7 +159,9 @@ A band is full when its SRAM holds 256 words, so with the read buffer it
 holds at most 258 words, the word being played included. Its level is the number of
 words in the SRAM plus the words in its read buffer, where the word being
 played counts until its last sample has been taken. ``fifo_below_half[b]`` is
-high while the level is below 128 words (512 samples). It is registered.
+high while the level is below 128 words (512 samples). It passes through a
+register in the band FIFO and the output register, so it follows a change of
+level two clk_dsp edges later.
 
 4.3 Playback order and underflow
 --------------------------------
@@ -173,14 +175,18 @@ A band that has no word in its read buffer when a word is due supplies four
 zero samples in place of that word and sets its sticky underflow bit. Its
 miss counter (4 bits) then counts one more. While the miss counter is not
 zero, the next word of that band to reach its read buffer is discarded
-instead of played, and the counter counts down. A late word therefore replaces the word slot that
-it missed, and the band stays aligned with the others. A miss while the
-counter is at 15 sets the band's sticky alignment-lost bit and leaves the
-counter at 15.
+instead of played, and the counter counts down. A late word therefore
+replaces the word slot that it missed, and the band stays aligned with the
+others. A miss while the counter is at 15 sets the band's sticky
+alignment-lost bit and is not counted. The counter then stays at 15, or goes
+to 14 when a late word is discarded in the same cycle.
 
 A word accepted on the stream 48 or more cycles before the boundary of the
 frame at which it is due is played in that word slot, provided the words
-ahead of it in its band have been accepted too. A word accepted after that
+ahead of it in its band have been accepted too and no word for a full band
+is ahead of it in the skid buffer. Such a word stops the skid buffer (see
+4.1), so a word behind it can miss its word slot however early it was
+accepted, and it is then handled as a late word. A word accepted after that
 boundary is late. For a word accepted within the 48 cycles before its due
 boundary, either outcome may occur.
 
@@ -194,13 +200,14 @@ when playback starts, by a flush and by a clk_dsp reset.
 
 A commit with FLUSH set empties the skid buffer, every SRAM FIFO and read
 buffer, and clears the sample position within the word, the miss counters and
-the sticky bits. It acts at the frame boundary where the commit applies, and
-only while playback is stopped and neither port holds a valid frame. Otherwise
-the flush is refused (STATUS.FLUSH_REFUSED is set) and the rest of the commit
+the sticky bits. It is accepted only if playback is stopped and neither port
+holds a valid frame at the frame boundary where the commit applies, and it
+then acts in the next cycle (cycle 1 of that frame). Otherwise the flush is
+refused (STATUS.FLUSH_REFUSED is set) and the rest of the commit
 applies normally. FLUSH_REFUSED clears when a flush is accepted and at a
 clk_dsp reset. The DMA must stop sending before the flush is
-committed and may resume once COMMIT.PENDING has cleared. A word accepted in
-the cycle of the flush may be kept or dropped.
+committed and may resume once COMMIT.PENDING has cleared. A word accepted at
+the edge that ends the flush cycle is dropped with the rest.
 
 5. Crossbar
 ===========
@@ -340,11 +347,23 @@ clears once it has returned to zero.
 
 APB never inserts wait states outside reset. While a commit is pending, a
 write to the staged set or to COMMIT completes with ``apb_pslverr`` high and
-changes nothing. A write to COMMIT with GO set while the clk_dsp domain is in
-reset (STATUS.DSP_RESET) is refused the same way. Writes to the staged set
-are accepted during a clk_dsp reset. A clk_dsp reset cancels a
-pending commit. Outside these cases a write to COMMIT with GO clear completes
-normally and changes nothing.
+changes nothing. A write to COMMIT with GO set is refused the same way when
+STATUS.DSP_RESET reads 1 in its setup cycle. Writes to the staged set are
+accepted during a clk_dsp reset. A clk_dsp reset cancels a pending commit.
+Outside these cases a write to COMMIT with GO clear completes normally and
+changes nothing.
+
+The refusal of a commit during a clk_dsp reset has a limit. STATUS.DSP_RESET
+is the clk_dsp reset seen through a two-stage synchronizer in pclk, and it
+rises at the second or third pclk edge after ``rst_dsp_n`` falls. A write
+with GO set that completes after ``rst_dsp_n`` has fallen but reads
+DSP_RESET as 0 in its setup cycle is therefore not refused. It completes
+without ``apb_pslverr``, loads COMMIT.TIMED and COMMIT.FLUSH from its data
+and sets COMMIT.PENDING. PENDING clears at the first pclk edge at which
+DSP_RESET reads 1, one to three pclk cycles after the write completes. TIMED
+and FLUSH keep the written values. Nothing is applied, because the clk_dsp
+reset cancels the commit. A write with GO that completes without an
+error therefore does not show that the commit will apply.
 
 The frame index has no defined phase between a clk_dsp reset and the first
 play_start after it, so a timed commit is meant for running playback.
@@ -427,7 +446,7 @@ Reset           Effect
 ==============  ==============================================================
 rst_dsp_n       Playback stops without draining, outputs and flags go to
                 their reset values (``dacN_valid`` low, ``s_axis_tready`` low,
-                ``fifo_below_half`` all high once released), FIFOs and the
+                ``fifo_below_half`` all high) during the reset, FIFOs and the
                 skid buffer empty, the active configuration returns to its
                 reset values (ARM clear), sticky bits clear, a pending commit
                 is cancelled. The pclk domain and its staged set are kept.
@@ -448,25 +467,55 @@ which covers its synchronizer, pipeline and the clk_dsp side seeing the
 request fall.
 
 Within 4 clk_dsp cycles after ``rst_dsp_n`` falls, ``dacN_valid``, ``dacN_i``
-and ``dacN_q`` are zero. After ``presetn`` rises, ``apb_pready`` stays low for up to 5 pclk cycles
-until the reset pipeline releases, so an access in the first cycle after the
-reset waits and then completes. After ``rst_dsp_n`` rises, ``s_axis_tready``
+and ``dacN_q`` are zero and ``fifo_below_half`` is all high. After ``presetn``
+rises, ``apb_pready`` stays low until the reset pipeline releases. It rises at
+the fifth pclk edge after ``presetn`` rises. When the rise misses the recovery
+time of the first synchronizer stage at the first edge, it can be the sixth.
+An access in the first cycle after the reset therefore waits and then
+completes. After ``rst_dsp_n`` rises, ``s_axis_tready``
 rises within 8 clk_dsp cycles.
 
 12. Floorplan
 =============
 
 The outline is a 2:1 rectangle, long side east-west. Its core area is the
-synthesized standard-cell area of both levels plus the SRAM area, divided by
-0.54. The die is set explicitly so that the die itself is 2:1. The data flow
-runs west to east. The eight SRAMs (16.72 x 42.0 um) sit in the west part in
-two rows of four. In each row the order is MY, channel, R0, MY, channel, R0,
-so every pin edge faces one of two channels shared by two macros, which hold
-their FIFO controllers and hold buffers. The crossbar and active configuration
-registers sit in a strip between the SRAM field and the partitions. u_port0
-sits in the northeast and u_port1, mirrored (MX), in the southeast, with a
-channel of about 5 um between them for the top clock, reset and scan wires.
-The DAC port registers sit in a strip at the east edge.
+standard-cell area of both levels as it enters placement (synthesized, with
+the scan flops swapped in, before taps and before any buffer of placement,
+the tree or repair) plus the SRAM area, divided by 0.54. With the frozen RTL
+that is 2,132 + 2 x 4,460 + 5,618 = 16,669 um2 and a core of 30,869 um2. The
+die is the largest 2:1 die within the 31,800 um2 goal whose core is a whole
+number of rows and sites. The data flow runs west to east.
+
+The outline and its strips are listed below.
+
+==============================  ===================  =========================
+Item                            Size                 Note
+==============================  ===================  =========================
+Die                             252.18 x 126.09 um   31,797 um2, 2:1
+Core                            250.02 x 123.93 um   459 rows, 53.8% at start
+Input strip (west)              3.24 um              minimum
+SRAM field                      96.90 um             4 x 16.72 + 2 x 15.012
+Crossbar strip                  6.51 um              minimum 6.48 um
+Partition (each)                139.05 x 59.40 um    56.9% after scan
+Channel between partitions      5.06 um              top clock, reset, scan
+DAC strip (east)                4.32 um              minimum
+==============================  ===================  =========================
+
+The eight SRAMs (16.72 x 42.0 um) sit in the west part in two rows of four.
+In each row the order is MY, channel, R0, MY, channel, R0, so every pin edge
+faces one of two channels of 15.01 um, each shared by two macros and holding
+their FIFO controllers. The crossbar and active configuration registers sit
+in the strip between the SRAM field and the partitions, and they also spread
+into the 20 um rows between and below the SRAM rows. u_port0 sits in the
+northeast and u_port1, mirrored (MX), in the southeast, so that both clock
+pins face the channel between them. The DAC port registers sit in the strip
+at the east edge.
+
+Each partition takes the die height that two partitions and a 5 um channel
+leave, and the width that the strips leave at their minimum. Its start is
+therefore 56.9% after scan, above the 55% that the plan allows, and the
+growth margin comes from the hold repair, which adds 642 buffers (46.8 um2)
+instead of 3,608.
 
 13. Clock tree, power and scan
 ==============================
@@ -474,36 +523,54 @@ The DAC port registers sit in a strip at the east edge.
 Insertion delay is at most 350 ps and skew at most 80 ps at every corner over
 the registers of both levels. The budget is 150 ps from the root to a
 partition clock pin and 180 ps inside the partition, with the sum at or below
-333 ps before the 5% late derate.
+333 ps before the 5% late derate. Every buffer and gate of both trees is
+SLVT, so that a clean build lands near 260 ps at SS.
 
 The static IR-drop limit of 2.5% per rail is shared as 2.0% at the top and
 0.5% in rcx_port. Each SRAM counts as 0.8 mW spread over the macro. Signals
 use M2 to M7 at the top and M2 to M6 in rcx_port. The grid is M1 and M2
 rails, M5 and M6 straps, M7 straps that are the partition's supply pins, and
-M8 and M9 straps at the top only.
+M8 and M9 straps at the top only. In the partition both nets alternate on M7
+every 5.4 um, and the outermost strap of each net lies 6.1 um from its edge
+of the core. The top is fed at bumps under 16 um pads, 36 um apart on each
+rail (28 VDD and 18 VSS pads).
 
-The top's tree is built in four steps, which the flow's clock tree hooks
-carry out by query.
+The partition's tree is built by the tree builder from its clock pin in the
+middle of its channel edge, with its clock gates beside the pin. The top's
+tree is built in five steps, which the flow's clock tree hooks carry out by
+query.
 
 1. Both port gates sit beside the clock pin and take the clock straight
    from the pin net. Each drives its partition's clock pin through a branch
-   of three BUFx12f, about 234 um along the south strip, the crossbar strip
+   of three BUFx12f, about 228 um along the south strip, the crossbar strip
    and the channel, so both branches match.
-2. The tree builder clocks the top's registers and clock gates with BUFx12f
-   in clusters of 25. Each SRAM gets a buffer of its own, hung where the
-   tree's arrival matches the mean arrival of its FIFO's registers.
-3. A gate whose registers arrive more than 10 ps before the mean of the
-   top's registers gets one buffer ahead of it for each 25 ps. One whose
-   registers arrive more than 12 ps after it moves to an earlier net of the
-   tree within 40 um.
-4. The top's registers are balanced against the partition pin arrival plus
-   the partition's own mean insertion of 150 ps at SS.
+2. Both DAC gates sit at the east end of the channel and take the ungated
+   clock through a branch of five BUFx12f, 306 um along the same route and on
+   through the channel. Left on the tree, their registers set the latency of
+   every other top register.
+3. The tree builder clocks the other registers and clock gates of the top
+   with BUFx12f in clusters of 25. A gate whose registers arrive more than
+   10 ps before the mean of the top's registers gets one buffer ahead of it
+   for each 25 ps. One whose registers arrive more than 12 ps after it moves
+   to an earlier net of the tree within 40 um.
+4. Each SRAM gets a buffer of its own at its clock pin, hung where the pin
+   arrives 15 ps ahead of the mean arrival of its FIFO's registers, which
+   shortens the hold repair at the SRAM inputs.
+5. The top's registers are brought 12 ps ahead of the partition pin arrival
+   plus the partition's own mean insertion, which the partition's view step
+   measures at SS on its routed database (101.7 ps). Only buffers between the
+   clock pin and the register tree are added or taken out, never on the port
+   branches.
 
 Full scan uses nine chains. Chains 0 to 2 run in u_port0, chains 3 to 5 in
 u_port1, chains 6 and 7 are the top's clk_dsp chains and chain 8 the pclk
-chain. The clk_dsp chains are balanced within 20%. Reset synchronizers and the
-first stage of each crossing synchronizer stay off the chains. In shift mode
-the SRAMs are held disabled.
+chain. The chains are stitched by location after global placement and
+reordered after the tree, leaf buffer by leaf buffer, so that most hops join
+two flops of one leaf and need no hold buffer. The clk_dsp chains are
+balanced within 20%. Leaves beyond the partitions' west edge join a chain
+in its middle, so no chain end runs past a partition. Reset synchronizers
+and the first stage of each crossing synchronizer stay off the chains. In
+shift mode the SRAMs are held disabled.
 
 14. Timing plan
 ===============
@@ -513,8 +580,11 @@ Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV,
 its arcs get a 10% derate and every SRAM timing figure is an estimate. Every
 multiplier of 14 by 14 bits or more spans at least two pipeline stages.
 There is no multicycle or false path inside clk_dsp. The Vt plan is LVT for
-flops and clock buffers, SLVT on critical paths only, and SLVT at most 35% of
-the cells of each level.
+flops, SLVT for the clock trees and on critical paths, and SLVT at most 35%
+of the cells of each level. Hold repair aims 15 ps above zero. Extraction
+reads hold up to 9.7 ps (P05) and 15.4 ps (P06) below the tree stage's
+estimate, at 0.1% of endpoints 7.2 and 10.6 ps, and flat timing reads a
+partition's worst hold 4.3 ps below its own run.
 
 15. Design status
 =================

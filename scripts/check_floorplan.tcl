@@ -58,11 +58,12 @@ proc master_area {master} {
   return [expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
 }
 
+# Standard cells without taps, fillers and decaps
 proc cell_area {block} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isCore]} {
+    if {[$master isCore] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
       set area [expr {$area + [master_area $master]}]
     }
   }
@@ -251,11 +252,12 @@ check aspect {
     [format "die %.3f x %.3f um, %.4f:1" [microns [$die dx]] [microns [$die dy]] $aspect]
 }
 
-# Cells of both levels as synthesized, the SRAMs at their footprint, over the
-# core of the placed top.
+# Cells of both levels as they enter placement (synthesized, scan flops
+# swapped in, before taps and before any buffer of placement, the tree or
+# repair), the SRAMs at their footprint, over the core of the placed top.
 check utilization {
-  set top_cells  [cell_area [open_block $top_results/1_synth.odb]]
-  set port_cells [cell_area [open_block $port_results/1_synth.odb]]
+  set top_cells  [cell_area [open_block $top_results/2_1_floorplan.odb]]
+  set port_cells [cell_area [open_block $port_results/2_1_floorplan.odb]]
   set flat [expr {100.0 * ($top_cells + 2 * $port_cells + $sram_area) / $core_area}]
   report utilization [expr {abs($flat - 54.0) <= 2.0}] \
     [format "%.1f%% (top %.0f, partitions 2 x %.0f, SRAMs %.0f um2 over core %.0f um2; 54 +/- 2)" \

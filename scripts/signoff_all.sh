@@ -31,8 +31,10 @@ port_results=build/rcx_port/results/asap7/rcx_port/base
 # ----------------------------------------------------------------------------
 # signoff at each level
 # ----------------------------------------------------------------------------
-# The partition first, because the top's check of levels reads its run.
+# The partition first, because the top's check of levels reads its run, and
+# the hand-off views before the top, whose run compares them with views/.
 step signoff_rcx_port    signoff run signoff/rcx_port.toml -j "$threads"
+step handoff             make handoff
 step signoff_weyburn_rcx signoff run signoff/weyburn_rcx.toml -j "$threads"
 
 # ----------------------------------------------------------------------------
@@ -44,7 +46,11 @@ for mode in func shift; do
   done
 done
 step scan_flush   bash scripts/scan_flush.sh weyburn_rcx "$top_results/6_final.v" "$port_results/6_final.v"
-step power_ratio  bash scripts/power_ratio.sh
+# The power report measures the three workloads through power_ratio.sh and
+# names both databases by the commit they were built from.
+commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
+step power_report bash scripts/power_report.sh "$commit" "$commit"
+step check_views  bash scripts/check_views.sh build/handoff
 step fourstate    bash scripts/fourstate.sh --elaborated
 step targets      env TOP_DB="$top_results/6_final.odb" PORT_DB="$port_results/6_final.odb" \
                     openroad -no_init -exit -threads 2 scripts/check_targets.tcl

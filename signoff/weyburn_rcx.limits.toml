@@ -77,3 +77,14 @@ min    = 1.0
 [[goal]]
 figure = "bench_start_latency_cycles"
 max    = 72
+
+# Outline: a 2:1 rectangle at 54% starting utilization. The starting cells
+# are those of both levels as they enter placement (synthesized, with the
+# scan flops swapped in; no taps, fillers or buffers added by placement, the
+# tree or repair) plus the eight SRAMs: 2,132 + 2 x 4,460 + 5,618 = 16,669 um2
+# with the RTL frozen. At 54% that is a core of 30,869 um2, which in a 2:1
+# die with a 1.08 um core margin is 251.7 x 125.9 um, 31,680 um2. The bound
+# leaves 120 um2 for the row and site grid.
+[[goal]]
+figure = "die_area_um2"
+max    = 31800

@@ -119,54 +119,54 @@ input_ns = [0.0, 4.0]
 # pitch derivation.
 [power]
 sources.VDD = [
-  ["M9", 25.580, 2.800], ["M9", 25.580, 6.800], ["M9", 25.580, 10.800], ["M9", 25.580, 14.800], ["M9", 25.580, 18.800], ["M9", 16.580, 2.800], ["M9", 16.580, 6.800], ["M9", 16.580, 10.800], ["M9", 16.580, 14.800], ["M9", 16.580, 18.800],
-  ["M9", 61.580, 2.800], ["M9", 61.580, 6.800], ["M9", 61.580, 10.800], ["M9", 61.580, 14.800], ["M9", 61.580, 18.800], ["M9", 52.580, 2.800], ["M9", 52.580, 6.800], ["M9", 52.580, 10.800], ["M9", 52.580, 14.800], ["M9", 52.580, 18.800],
-  ["M9", 97.580, 2.800], ["M9", 97.580, 6.800], ["M9", 97.580, 10.800], ["M9", 97.580, 14.800], ["M9", 97.580, 18.800], ["M9", 88.580, 2.800], ["M9", 88.580, 6.800], ["M9", 88.580, 10.800], ["M9", 88.580, 14.800], ["M9", 88.580, 18.800],
-  ["M9", 133.580, 2.800], ["M9", 133.580, 6.800], ["M9", 133.580, 10.800], ["M9", 133.580, 14.800], ["M9", 133.580, 18.800], ["M9", 124.580, 2.800], ["M9", 124.580, 6.800], ["M9", 124.580, 10.800], ["M9", 124.580, 14.800], ["M9", 124.580, 18.800],
-  ["M9", 169.580, 2.800], ["M9", 169.580, 6.800], ["M9", 169.580, 10.800], ["M9", 169.580, 14.800], ["M9", 169.580, 18.800], ["M9", 160.580, 2.800], ["M9", 160.580, 6.800], ["M9", 160.580, 10.800], ["M9", 160.580, 14.800], ["M9", 160.580, 18.800],
-  ["M9", 205.580, 2.800], ["M9", 205.580, 6.800], ["M9", 205.580, 10.800], ["M9", 205.580, 14.800], ["M9", 205.580, 18.800], ["M9", 196.580, 2.800], ["M9", 196.580, 6.800], ["M9", 196.580, 10.800], ["M9", 196.580, 14.800], ["M9", 196.580, 18.800],
-  ["M9", 241.580, 2.800], ["M9", 241.580, 6.800], ["M9", 241.580, 10.800], ["M9", 241.580, 14.800], ["M9", 241.580, 18.800], ["M9", 232.580, 2.800], ["M9", 232.580, 6.800], ["M9", 232.580, 10.800], ["M9", 232.580, 14.800], ["M9", 232.580, 18.800],
-  ["M9", 25.580, 38.800], ["M9", 25.580, 42.800], ["M9", 25.580, 46.800], ["M9", 25.580, 50.800], ["M9", 25.580, 54.800], ["M9", 16.580, 38.800], ["M9", 16.580, 42.800], ["M9", 16.580, 46.800], ["M9", 16.580, 50.800], ["M9", 16.580, 54.800],
-  ["M9", 61.580, 38.800], ["M9", 61.580, 42.800], ["M9", 61.580, 46.800], ["M9", 61.580, 50.800], ["M9", 61.580, 54.800], ["M9", 52.580, 38.800], ["M9", 52.580, 42.800], ["M9", 52.580, 46.800], ["M9", 52.580, 50.800], ["M9", 52.580, 54.800],
-  ["M9", 97.580, 38.800], ["M9", 97.580, 42.800], ["M9", 97.580, 46.800], ["M9", 97.580, 50.800], ["M9", 97.580, 54.800], ["M9", 88.580, 38.800], ["M9", 88.580, 42.800], ["M9", 88.580, 46.800], ["M9", 88.580, 50.800], ["M9", 88.580, 54.800],
-  ["M9", 133.580, 38.800], ["M9", 133.580, 42.800], ["M9", 133.580, 46.800], ["M9", 133.580, 50.800], ["M9", 133.580, 54.800], ["M9", 124.580, 38.800], ["M9", 124.580, 42.800], ["M9", 124.580, 46.800], ["M9", 124.580, 50.800], ["M9", 124.580, 54.800],
-  ["M9", 169.580, 38.800], ["M9", 169.580, 42.800], ["M9", 169.580, 46.800], ["M9", 169.580, 50.800], ["M9", 169.580, 54.800], ["M9", 160.580, 38.800], ["M9", 160.580, 42.800], ["M9", 160.580, 46.800], ["M9", 160.580, 50.800], ["M9", 160.580, 54.800],
-  ["M9", 205.580, 38.800], ["M9", 205.580, 42.800], ["M9", 205.580, 46.800], ["M9", 205.580, 50.800], ["M9", 205.580, 54.800], ["M9", 196.580, 38.800], ["M9", 196.580, 42.800], ["M9", 196.580, 46.800], ["M9", 196.580, 50.800], ["M9", 196.580, 54.800],
-  ["M9", 241.580, 38.800], ["M9", 241.580, 42.800], ["M9", 241.580, 46.800], ["M9", 241.580, 50.800], ["M9", 241.580, 54.800], ["M9", 232.580, 38.800], ["M9", 232.580, 42.800], ["M9", 232.580, 46.800], ["M9", 232.580, 50.800], ["M9", 232.580, 54.800],
-  ["M9", 25.580, 74.800], ["M9", 25.580, 78.800], ["M9", 25.580, 82.800], ["M9", 25.580, 86.800], ["M9", 25.580, 90.800], ["M9", 16.580, 74.800], ["M9", 16.580, 78.800], ["M9", 16.580, 82.800], ["M9", 16.580, 86.800], ["M9", 16.580, 90.800],
-  ["M9", 61.580, 74.800], ["M9", 61.580, 78.800], ["M9", 61.580, 82.800], ["M9", 61.580, 86.800], ["M9", 61.580, 90.800], ["M9", 52.580, 74.800], ["M9", 52.580, 78.800], ["M9", 52.580, 82.800], ["M9", 52.580, 86.800], ["M9", 52.580, 90.800],
-  ["M9", 97.580, 74.800], ["M9", 97.580, 78.800], ["M9", 97.580, 82.800], ["M9", 97.580, 86.800], ["M9", 97.580, 90.800], ["M9", 88.580, 74.800], ["M9", 88.580, 78.800], ["M9", 88.580, 82.800], ["M9", 88.580, 86.800], ["M9", 88.580, 90.800],
-  ["M9", 133.580, 74.800], ["M9", 133.580, 78.800], ["M9", 133.580, 82.800], ["M9", 133.580, 86.800], ["M9", 133.580, 90.800], ["M9", 124.580, 74.800], ["M9", 124.580, 78.800], ["M9", 124.580, 82.800], ["M9", 124.580, 86.800], ["M9", 124.580, 90.800],
-  ["M9", 169.580, 74.800], ["M9", 169.580, 78.800], ["M9", 169.580, 82.800], ["M9", 169.580, 86.800], ["M9", 169.580, 90.800], ["M9", 160.580, 74.800], ["M9", 160.580, 78.800], ["M9", 160.580, 82.800], ["M9", 160.580, 86.800], ["M9", 160.580, 90.800],
-  ["M9", 205.580, 74.800], ["M9", 205.580, 78.800], ["M9", 205.580, 82.800], ["M9", 205.580, 86.800], ["M9", 205.580, 90.800], ["M9", 196.580, 74.800], ["M9", 196.580, 78.800], ["M9", 196.580, 82.800], ["M9", 196.580, 86.800], ["M9", 196.580, 90.800],
-  ["M9", 241.580, 74.800], ["M9", 241.580, 78.800], ["M9", 241.580, 82.800], ["M9", 241.580, 86.800], ["M9", 241.580, 90.800], ["M9", 232.580, 74.800], ["M9", 232.580, 78.800], ["M9", 232.580, 82.800], ["M9", 232.580, 86.800], ["M9", 232.580, 90.800],
-  ["M9", 25.580, 110.800], ["M9", 25.580, 114.800], ["M9", 25.580, 118.800], ["M9", 25.580, 122.800], ["M9", 25.580, 126.800], ["M9", 16.580, 110.800], ["M9", 16.580, 114.800], ["M9", 16.580, 118.800], ["M9", 16.580, 122.800], ["M9", 16.580, 126.800],
-  ["M9", 61.580, 110.800], ["M9", 61.580, 114.800], ["M9", 61.580, 118.800], ["M9", 61.580, 122.800], ["M9", 61.580, 126.800], ["M9", 52.580, 110.800], ["M9", 52.580, 114.800], ["M9", 52.580, 118.800], ["M9", 52.580, 122.800], ["M9", 52.580, 126.800],
-  ["M9", 97.580, 110.800], ["M9", 97.580, 114.800], ["M9", 97.580, 118.800], ["M9", 97.580, 122.800], ["M9", 97.580, 126.800], ["M9", 88.580, 110.800], ["M9", 88.580, 114.800], ["M9", 88.580, 118.800], ["M9", 88.580, 122.800], ["M9", 88.580, 126.800],
-  ["M9", 133.580, 110.800], ["M9", 133.580, 114.800], ["M9", 133.580, 118.800], ["M9", 133.580, 122.800], ["M9", 133.580, 126.800], ["M9", 124.580, 110.800], ["M9", 124.580, 114.800], ["M9", 124.580, 118.800], ["M9", 124.580, 122.800], ["M9", 124.580, 126.800],
-  ["M9", 169.580, 110.800], ["M9", 169.580, 114.800], ["M9", 169.580, 118.800], ["M9", 169.580, 122.800], ["M9", 169.580, 126.800], ["M9", 160.580, 110.800], ["M9", 160.580, 114.800], ["M9", 160.580, 118.800], ["M9", 160.580, 122.800], ["M9", 160.580, 126.800],
-  ["M9", 205.580, 110.800], ["M9", 205.580, 114.800], ["M9", 205.580, 118.800], ["M9", 205.580, 122.800], ["M9", 205.580, 126.800], ["M9", 196.580, 110.800], ["M9", 196.580, 114.800], ["M9", 196.580, 118.800], ["M9", 196.580, 122.800], ["M9", 196.580, 126.800],
-  ["M9", 241.580, 110.800], ["M9", 241.580, 114.800], ["M9", 241.580, 118.800], ["M9", 241.580, 122.800], ["M9", 241.580, 126.800], ["M9", 232.580, 110.800], ["M9", 232.580, 114.800], ["M9", 232.580, 118.800], ["M9", 232.580, 122.800], ["M9", 232.580, 126.800],
+  ["M9", 25.580, 1.045], ["M9", 25.580, 5.045], ["M9", 25.580, 9.045], ["M9", 25.580, 13.045], ["M9", 25.580, 17.045], ["M9", 16.580, 1.045], ["M9", 16.580, 5.045], ["M9", 16.580, 9.045], ["M9", 16.580, 13.045], ["M9", 16.580, 17.045],
+  ["M9", 61.580, 1.045], ["M9", 61.580, 5.045], ["M9", 61.580, 9.045], ["M9", 61.580, 13.045], ["M9", 61.580, 17.045], ["M9", 52.580, 1.045], ["M9", 52.580, 5.045], ["M9", 52.580, 9.045], ["M9", 52.580, 13.045], ["M9", 52.580, 17.045],
+  ["M9", 97.580, 1.045], ["M9", 97.580, 5.045], ["M9", 97.580, 9.045], ["M9", 97.580, 13.045], ["M9", 97.580, 17.045], ["M9", 88.580, 1.045], ["M9", 88.580, 5.045], ["M9", 88.580, 9.045], ["M9", 88.580, 13.045], ["M9", 88.580, 17.045],
+  ["M9", 133.580, 1.045], ["M9", 133.580, 5.045], ["M9", 133.580, 9.045], ["M9", 133.580, 13.045], ["M9", 133.580, 17.045], ["M9", 124.580, 1.045], ["M9", 124.580, 5.045], ["M9", 124.580, 9.045], ["M9", 124.580, 13.045], ["M9", 124.580, 17.045],
+  ["M9", 169.580, 1.045], ["M9", 169.580, 5.045], ["M9", 169.580, 9.045], ["M9", 169.580, 13.045], ["M9", 169.580, 17.045], ["M9", 160.580, 1.045], ["M9", 160.580, 5.045], ["M9", 160.580, 9.045], ["M9", 160.580, 13.045], ["M9", 160.580, 17.045],
+  ["M9", 205.580, 1.045], ["M9", 205.580, 5.045], ["M9", 205.580, 9.045], ["M9", 205.580, 13.045], ["M9", 205.580, 17.045], ["M9", 196.580, 1.045], ["M9", 196.580, 5.045], ["M9", 196.580, 9.045], ["M9", 196.580, 13.045], ["M9", 196.580, 17.045],
+  ["M9", 241.580, 1.045], ["M9", 241.580, 5.045], ["M9", 241.580, 9.045], ["M9", 241.580, 13.045], ["M9", 241.580, 17.045], ["M9", 232.580, 1.045], ["M9", 232.580, 5.045], ["M9", 232.580, 9.045], ["M9", 232.580, 13.045], ["M9", 232.580, 17.045],
+  ["M9", 25.580, 37.045], ["M9", 25.580, 41.045], ["M9", 25.580, 45.045], ["M9", 25.580, 49.045], ["M9", 25.580, 53.045], ["M9", 16.580, 37.045], ["M9", 16.580, 41.045], ["M9", 16.580, 45.045], ["M9", 16.580, 49.045], ["M9", 16.580, 53.045],
+  ["M9", 61.580, 37.045], ["M9", 61.580, 41.045], ["M9", 61.580, 45.045], ["M9", 61.580, 49.045], ["M9", 61.580, 53.045], ["M9", 52.580, 37.045], ["M9", 52.580, 41.045], ["M9", 52.580, 45.045], ["M9", 52.580, 49.045], ["M9", 52.580, 53.045],
+  ["M9", 97.580, 37.045], ["M9", 97.580, 41.045], ["M9", 97.580, 45.045], ["M9", 97.580, 49.045], ["M9", 97.580, 53.045], ["M9", 88.580, 37.045], ["M9", 88.580, 41.045], ["M9", 88.580, 45.045], ["M9", 88.580, 49.045], ["M9", 88.580, 53.045],
+  ["M9", 133.580, 37.045], ["M9", 133.580, 41.045], ["M9", 133.580, 45.045], ["M9", 133.580, 49.045], ["M9", 133.580, 53.045], ["M9", 124.580, 37.045], ["M9", 124.580, 41.045], ["M9", 124.580, 45.045], ["M9", 124.580, 49.045], ["M9", 124.580, 53.045],
+  ["M9", 169.580, 37.045], ["M9", 169.580, 41.045], ["M9", 169.580, 45.045], ["M9", 169.580, 49.045], ["M9", 169.580, 53.045], ["M9", 160.580, 37.045], ["M9", 160.580, 41.045], ["M9", 160.580, 45.045], ["M9", 160.580, 49.045], ["M9", 160.580, 53.045],
+  ["M9", 205.580, 37.045], ["M9", 205.580, 41.045], ["M9", 205.580, 45.045], ["M9", 205.580, 49.045], ["M9", 205.580, 53.045], ["M9", 196.580, 37.045], ["M9", 196.580, 41.045], ["M9", 196.580, 45.045], ["M9", 196.580, 49.045], ["M9", 196.580, 53.045],
+  ["M9", 241.580, 37.045], ["M9", 241.580, 41.045], ["M9", 241.580, 45.045], ["M9", 241.580, 49.045], ["M9", 241.580, 53.045], ["M9", 232.580, 37.045], ["M9", 232.580, 41.045], ["M9", 232.580, 45.045], ["M9", 232.580, 49.045], ["M9", 232.580, 53.045],
+  ["M9", 25.580, 73.045], ["M9", 25.580, 77.045], ["M9", 25.580, 81.045], ["M9", 25.580, 85.045], ["M9", 25.580, 89.045], ["M9", 16.580, 73.045], ["M9", 16.580, 77.045], ["M9", 16.580, 81.045], ["M9", 16.580, 85.045], ["M9", 16.580, 89.045],
+  ["M9", 61.580, 73.045], ["M9", 61.580, 77.045], ["M9", 61.580, 81.045], ["M9", 61.580, 85.045], ["M9", 61.580, 89.045], ["M9", 52.580, 73.045], ["M9", 52.580, 77.045], ["M9", 52.580, 81.045], ["M9", 52.580, 85.045], ["M9", 52.580, 89.045],
+  ["M9", 97.580, 73.045], ["M9", 97.580, 77.045], ["M9", 97.580, 81.045], ["M9", 97.580, 85.045], ["M9", 97.580, 89.045], ["M9", 88.580, 73.045], ["M9", 88.580, 77.045], ["M9", 88.580, 81.045], ["M9", 88.580, 85.045], ["M9", 88.580, 89.045],
+  ["M9", 133.580, 73.045], ["M9", 133.580, 77.045], ["M9", 133.580, 81.045], ["M9", 133.580, 85.045], ["M9", 133.580, 89.045], ["M9", 124.580, 73.045], ["M9", 124.580, 77.045], ["M9", 124.580, 81.045], ["M9", 124.580, 85.045], ["M9", 124.580, 89.045],
+  ["M9", 169.580, 73.045], ["M9", 169.580, 77.045], ["M9", 169.580, 81.045], ["M9", 169.580, 85.045], ["M9", 169.580, 89.045], ["M9", 160.580, 73.045], ["M9", 160.580, 77.045], ["M9", 160.580, 81.045], ["M9", 160.580, 85.045], ["M9", 160.580, 89.045],
+  ["M9", 205.580, 73.045], ["M9", 205.580, 77.045], ["M9", 205.580, 81.045], ["M9", 205.580, 85.045], ["M9", 205.580, 89.045], ["M9", 196.580, 73.045], ["M9", 196.580, 77.045], ["M9", 196.580, 81.045], ["M9", 196.580, 85.045], ["M9", 196.580, 89.045],
+  ["M9", 241.580, 73.045], ["M9", 241.580, 77.045], ["M9", 241.580, 81.045], ["M9", 241.580, 85.045], ["M9", 241.580, 89.045], ["M9", 232.580, 73.045], ["M9", 232.580, 77.045], ["M9", 232.580, 81.045], ["M9", 232.580, 85.045], ["M9", 232.580, 89.045],
+  ["M9", 25.580, 109.045], ["M9", 25.580, 113.045], ["M9", 25.580, 117.045], ["M9", 25.580, 121.045], ["M9", 25.580, 125.045], ["M9", 16.580, 109.045], ["M9", 16.580, 113.045], ["M9", 16.580, 117.045], ["M9", 16.580, 121.045], ["M9", 16.580, 125.045],
+  ["M9", 61.580, 109.045], ["M9", 61.580, 113.045], ["M9", 61.580, 117.045], ["M9", 61.580, 121.045], ["M9", 61.580, 125.045], ["M9", 52.580, 109.045], ["M9", 52.580, 113.045], ["M9", 52.580, 117.045], ["M9", 52.580, 121.045], ["M9", 52.580, 125.045],
+  ["M9", 97.580, 109.045], ["M9", 97.580, 113.045], ["M9", 97.580, 117.045], ["M9", 97.580, 121.045], ["M9", 97.580, 125.045], ["M9", 88.580, 109.045], ["M9", 88.580, 113.045], ["M9", 88.580, 117.045], ["M9", 88.580, 121.045], ["M9", 88.580, 125.045],
+  ["M9", 133.580, 109.045], ["M9", 133.580, 113.045], ["M9", 133.580, 117.045], ["M9", 133.580, 121.045], ["M9", 133.580, 125.045], ["M9", 124.580, 109.045], ["M9", 124.580, 113.045], ["M9", 124.580, 117.045], ["M9", 124.580, 121.045], ["M9", 124.580, 125.045],
+  ["M9", 169.580, 109.045], ["M9", 169.580, 113.045], ["M9", 169.580, 117.045], ["M9", 169.580, 121.045], ["M9", 169.580, 125.045], ["M9", 160.580, 109.045], ["M9", 160.580, 113.045], ["M9", 160.580, 117.045], ["M9", 160.580, 121.045], ["M9", 160.580, 125.045],
+  ["M9", 205.580, 109.045], ["M9", 205.580, 113.045], ["M9", 205.580, 117.045], ["M9", 205.580, 121.045], ["M9", 205.580, 125.045], ["M9", 196.580, 109.045], ["M9", 196.580, 113.045], ["M9", 196.580, 117.045], ["M9", 196.580, 121.045], ["M9", 196.580, 125.045],
+  ["M9", 241.580, 109.045], ["M9", 241.580, 113.045], ["M9", 241.580, 117.045], ["M9", 241.580, 121.045], ["M9", 241.580, 125.045], ["M9", 232.580, 109.045], ["M9", 232.580, 113.045], ["M9", 232.580, 117.045], ["M9", 232.580, 121.045], ["M9", 232.580, 125.045],
 ]
 sources.VSS = [
-  ["M9", 39.080, 20.800], ["M9", 39.080, 24.800], ["M9", 39.080, 28.800], ["M9", 39.080, 32.800], ["M9", 39.080, 36.800],
-  ["M9", 75.080, 20.800], ["M9", 75.080, 24.800], ["M9", 75.080, 28.800], ["M9", 75.080, 32.800], ["M9", 75.080, 36.800],
-  ["M9", 111.080, 20.800], ["M9", 111.080, 24.800], ["M9", 111.080, 28.800], ["M9", 111.080, 32.800], ["M9", 111.080, 36.800],
-  ["M9", 147.080, 20.800], ["M9", 147.080, 24.800], ["M9", 147.080, 28.800], ["M9", 147.080, 32.800], ["M9", 147.080, 36.800],
-  ["M9", 183.080, 20.800], ["M9", 183.080, 24.800], ["M9", 183.080, 28.800], ["M9", 183.080, 32.800], ["M9", 183.080, 36.800],
-  ["M9", 219.080, 20.800], ["M9", 219.080, 24.800], ["M9", 219.080, 28.800], ["M9", 219.080, 32.800], ["M9", 219.080, 36.800],
-  ["M9", 39.080, 56.800], ["M9", 39.080, 60.800], ["M9", 39.080, 64.800], ["M9", 39.080, 68.800], ["M9", 39.080, 72.800],
-  ["M9", 75.080, 56.800], ["M9", 75.080, 60.800], ["M9", 75.080, 64.800], ["M9", 75.080, 68.800], ["M9", 75.080, 72.800],
-  ["M9", 111.080, 56.800], ["M9", 111.080, 60.800], ["M9", 111.080, 64.800], ["M9", 111.080, 68.800], ["M9", 111.080, 72.800],
-  ["M9", 147.080, 56.800], ["M9", 147.080, 60.800], ["M9", 147.080, 64.800], ["M9", 147.080, 68.800], ["M9", 147.080, 72.800],
-  ["M9", 183.080, 56.800], ["M9", 183.080, 60.800], ["M9", 183.080, 64.800], ["M9", 183.080, 68.800], ["M9", 183.080, 72.800],
-  ["M9", 219.080, 56.800], ["M9", 219.080, 60.800], ["M9", 219.080, 64.800], ["M9", 219.080, 68.800], ["M9", 219.080, 72.800],
-  ["M9", 39.080, 92.800], ["M9", 39.080, 96.800], ["M9", 39.080, 100.800], ["M9", 39.080, 104.800], ["M9", 39.080, 108.800],
-  ["M9", 75.080, 92.800], ["M9", 75.080, 96.800], ["M9", 75.080, 100.800], ["M9", 75.080, 104.800], ["M9", 75.080, 108.800],
-  ["M9", 111.080, 92.800], ["M9", 111.080, 96.800], ["M9", 111.080, 100.800], ["M9", 111.080, 104.800], ["M9", 111.080, 108.800],
-  ["M9", 147.080, 92.800], ["M9", 147.080, 96.800], ["M9", 147.080, 100.800], ["M9", 147.080, 104.800], ["M9", 147.080, 108.800],
-  ["M9", 183.080, 92.800], ["M9", 183.080, 96.800], ["M9", 183.080, 100.800], ["M9", 183.080, 104.800], ["M9", 183.080, 108.800],
-  ["M9", 219.080, 92.800], ["M9", 219.080, 96.800], ["M9", 219.080, 100.800], ["M9", 219.080, 104.800], ["M9", 219.080, 108.800],
+  ["M9", 39.080, 19.045], ["M9", 39.080, 23.045], ["M9", 39.080, 27.045], ["M9", 39.080, 31.045], ["M9", 39.080, 35.045], ["M9", 30.080, 19.045], ["M9", 30.080, 23.045], ["M9", 30.080, 27.045], ["M9", 30.080, 31.045], ["M9", 30.080, 35.045],
+  ["M9", 75.080, 19.045], ["M9", 75.080, 23.045], ["M9", 75.080, 27.045], ["M9", 75.080, 31.045], ["M9", 75.080, 35.045], ["M9", 66.080, 19.045], ["M9", 66.080, 23.045], ["M9", 66.080, 27.045], ["M9", 66.080, 31.045], ["M9", 66.080, 35.045],
+  ["M9", 111.080, 19.045], ["M9", 111.080, 23.045], ["M9", 111.080, 27.045], ["M9", 111.080, 31.045], ["M9", 111.080, 35.045], ["M9", 102.080, 19.045], ["M9", 102.080, 23.045], ["M9", 102.080, 27.045], ["M9", 102.080, 31.045], ["M9", 102.080, 35.045],
+  ["M9", 147.080, 19.045], ["M9", 147.080, 23.045], ["M9", 147.080, 27.045], ["M9", 147.080, 31.045], ["M9", 147.080, 35.045], ["M9", 138.080, 19.045], ["M9", 138.080, 23.045], ["M9", 138.080, 27.045], ["M9", 138.080, 31.045], ["M9", 138.080, 35.045],
+  ["M9", 183.080, 19.045], ["M9", 183.080, 23.045], ["M9", 183.080, 27.045], ["M9", 183.080, 31.045], ["M9", 183.080, 35.045], ["M9", 174.080, 19.045], ["M9", 174.080, 23.045], ["M9", 174.080, 27.045], ["M9", 174.080, 31.045], ["M9", 174.080, 35.045],
+  ["M9", 219.080, 19.045], ["M9", 219.080, 23.045], ["M9", 219.080, 27.045], ["M9", 219.080, 31.045], ["M9", 219.080, 35.045], ["M9", 210.080, 19.045], ["M9", 210.080, 23.045], ["M9", 210.080, 27.045], ["M9", 210.080, 31.045], ["M9", 210.080, 35.045],
+  ["M9", 39.080, 55.045], ["M9", 39.080, 59.045], ["M9", 39.080, 63.045], ["M9", 39.080, 67.045], ["M9", 39.080, 71.045], ["M9", 30.080, 55.045], ["M9", 30.080, 59.045], ["M9", 30.080, 63.045], ["M9", 30.080, 67.045], ["M9", 30.080, 71.045],
+  ["M9", 75.080, 55.045], ["M9", 75.080, 59.045], ["M9", 75.080, 63.045], ["M9", 75.080, 67.045], ["M9", 75.080, 71.045], ["M9", 66.080, 55.045], ["M9", 66.080, 59.045], ["M9", 66.080, 63.045], ["M9", 66.080, 67.045], ["M9", 66.080, 71.045],
+  ["M9", 111.080, 55.045], ["M9", 111.080, 59.045], ["M9", 111.080, 63.045], ["M9", 111.080, 67.045], ["M9", 111.080, 71.045], ["M9", 102.080, 55.045], ["M9", 102.080, 59.045], ["M9", 102.080, 63.045], ["M9", 102.080, 67.045], ["M9", 102.080, 71.045],
+  ["M9", 147.080, 55.045], ["M9", 147.080, 59.045], ["M9", 147.080, 63.045], ["M9", 147.080, 67.045], ["M9", 147.080, 71.045], ["M9", 138.080, 55.045], ["M9", 138.080, 59.045], ["M9", 138.080, 63.045], ["M9", 138.080, 67.045], ["M9", 138.080, 71.045],
+  ["M9", 183.080, 55.045], ["M9", 183.080, 59.045], ["M9", 183.080, 63.045], ["M9", 183.080, 67.045], ["M9", 183.080, 71.045], ["M9", 174.080, 55.045], ["M9", 174.080, 59.045], ["M9", 174.080, 63.045], ["M9", 174.080, 67.045], ["M9", 174.080, 71.045],
+  ["M9", 219.080, 55.045], ["M9", 219.080, 59.045], ["M9", 219.080, 63.045], ["M9", 219.080, 67.045], ["M9", 219.080, 71.045], ["M9", 210.080, 55.045], ["M9", 210.080, 59.045], ["M9", 210.080, 63.045], ["M9", 210.080, 67.045], ["M9", 210.080, 71.045],
+  ["M9", 39.080, 91.045], ["M9", 39.080, 95.045], ["M9", 39.080, 99.045], ["M9", 39.080, 103.045], ["M9", 39.080, 107.045], ["M9", 30.080, 91.045], ["M9", 30.080, 95.045], ["M9", 30.080, 99.045], ["M9", 30.080, 103.045], ["M9", 30.080, 107.045],
+  ["M9", 75.080, 91.045], ["M9", 75.080, 95.045], ["M9", 75.080, 99.045], ["M9", 75.080, 103.045], ["M9", 75.080, 107.045], ["M9", 66.080, 91.045], ["M9", 66.080, 95.045], ["M9", 66.080, 99.045], ["M9", 66.080, 103.045], ["M9", 66.080, 107.045],
+  ["M9", 111.080, 91.045], ["M9", 111.080, 95.045], ["M9", 111.080, 99.045], ["M9", 111.080, 103.045], ["M9", 111.080, 107.045], ["M9", 102.080, 91.045], ["M9", 102.080, 95.045], ["M9", 102.080, 99.045], ["M9", 102.080, 103.045], ["M9", 102.080, 107.045],
+  ["M9", 147.080, 91.045], ["M9", 147.080, 95.045], ["M9", 147.080, 99.045], ["M9", 147.080, 103.045], ["M9", 147.080, 107.045], ["M9", 138.080, 91.045], ["M9", 138.080, 95.045], ["M9", 138.080, 99.045], ["M9", 138.080, 103.045], ["M9", 138.080, 107.045],
+  ["M9", 183.080, 91.045], ["M9", 183.080, 95.045], ["M9", 183.080, 99.045], ["M9", 183.080, 103.045], ["M9", 183.080, 107.045], ["M9", 174.080, 91.045], ["M9", 174.080, 95.045], ["M9", 174.080, 99.045], ["M9", 174.080, 103.045], ["M9", 174.080, 107.045],
+  ["M9", 219.080, 91.045], ["M9", 219.080, 95.045], ["M9", 219.080, 99.045], ["M9", 219.080, 103.045], ["M9", 219.080, 107.045], ["M9", 210.080, 91.045], ["M9", 210.080, 95.045], ["M9", 210.080, 99.045], ["M9", 210.080, 103.045], ["M9", 210.080, 107.045],
 ]
 
 # ----------------------------------------------------------------------------
@@ -250,3 +250,28 @@ reason = "TERMS is 7, so the levels hold 7, 4 and 2 rows and never leave one or 
 module = "rcx_reset_sync"
 text   = ["test_mode ? reset_in_n"]
 reason = "test_mode is low in mode func and is raised only for scan, where the synchronizer is bypassed"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The text views that chip integration reads, as committed in views/ and as
+# make handoff writes them again from the routed databases.
+[[rebuilt]]
+committed = "views/weyburn_rcx.lef"
+built     = "build/handoff/weyburn_rcx.lef"
+
+[[rebuilt]]
+committed = "views/weyburn_rcx_slow.lib"
+built     = "build/handoff/weyburn_rcx_slow.lib"
+
+[[rebuilt]]
+committed = "views/weyburn_rcx_fast.lib"
+built     = "build/handoff/weyburn_rcx_fast.lib"
+
+[[rebuilt]]
+committed = "views/weyburn_rcx.func.sdc"
+built     = "build/handoff/weyburn_rcx.func.sdc"
+
+[[rebuilt]]
+committed = "views/weyburn_rcx.shift.sdc"
+built     = "build/handoff/weyburn_rcx.shift.sdc"

@@ -114,4 +114,11 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $lef
   write_file $lef "# rcx_port abstract, $note\n[read_file $lef]"
 }
+# Mean register clock arrival behind the clock pin, which the top's tree is
+# balanced against
+if {$corner eq "slow" && $clock_tree} {
+  set insertion [format %.1f [mean_clock_arrival clk_dsp]]
+  write_file $results/rcx_port_insertion_slow.txt "$insertion\n"
+  puts "rcx_port mean register clock arrival at SS: $insertion ps"
+}
 puts "rcx_port $corner view written, $note"

@@ -3,10 +3,10 @@
 # ============================================================================
 
 # The RTL instantiates ICGx1, which takes about 150 ps at SS to drive the
-# wire from the clock pin to its slot mixer. The LVT ICGx5 loads the clock
-# pin alike and drives that wire in about 50 ps.
+# wire from the clock pin to its slot mixer. ICGx5 loads the clock pin
+# alike and drives that wire in about 50 ps, and SLVT like the tree below.
 set block       [ord::get_db_block]
-set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 
 set gates 0
 foreach inst [$block getInsts] {

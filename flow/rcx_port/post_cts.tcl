@@ -71,6 +71,11 @@ while {$removed} {
 }
 
 # ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] .. common scan_reorder.tcl]
+
+# ----------------------------------------------------------------------------
 # Port budgets and repair
 # ----------------------------------------------------------------------------
 # Port delays count from the mean register clock arrival, which exists only

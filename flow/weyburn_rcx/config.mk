@@ -63,16 +63,15 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # width is twice its height plus 2.16 um, and the core is a whole number of
 # rows (0.27 um) and sites (0.054 um).
 #
-# The synthesized cells of the top (1,865 um2) and of two partitions
-# (2 x 4,153 um2) and the eight SRAMs (5,618 um2) come to 15,789 um2, which at
-# 54% would need a core of about 242.9 x 120.4 um. Each partition is 146.07 x
-# 61.02 um, so the two with a 5 um channel need 127.04 um of core height, 471
-# rows. West to east, the input strip (3.24), the SRAM field (96.90), the
-# crossbar strip (6.48), a partition and the DAC strip (4.32), each strip at
-# its minimum, need 257.01 um of core width, which takes 472 rows. The core is
-# therefore 257.04 x 127.44 um, and the flat utilization is 48.2%.
-export DIE_AREA  ?= 0 0 259.20 129.60
-export CORE_AREA ?= 1.08 1.08 258.12 128.52
+# The cells of both levels as they enter placement, synthesized and with the
+# scan flops swapped in, are 2,132 um2 at the top and 2 x 4,460 um2 in the
+# partitions, and the eight SRAMs add 5,618 um2, 16,669 um2 in all. At 54%
+# that needs a core of 30,869 um2. The die is the largest 2:1 die under the
+# 31,800 um2 goal whose core is whole rows and sites: 459 rows give a core
+# of 250.02 x 123.93 um and a die of 252.18 x 126.09 um (31,797 um2), at
+# 53.8%. The partition is sized from this core (flow/rcx_port/config.mk).
+export DIE_AREA  ?= 0 0 252.18 126.09
+export CORE_AREA ?= 1.08 1.08 251.10 125.01
 
 # Chains by clock, numbered as the scan ports
 export SCAN_CHAINS = clk_dsp:6,7 pclk:8
@@ -107,19 +106,27 @@ export GPL_TIMING_DRIVEN     = 0
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
-# The same BUFx12f tree as in the partition. The port branches and the
+# The same SLVT BUFx12f tree as in the partition. The port branches and the
 # balance against the partition's insertion are built in post_cts.tcl.
 # RCX_PORT_INSERTION_PS is the partition's mean register arrival at SS
-# measured on its routed database (run P04).
+# behind its clock pin, which its view step measures on the routed database.
 export PRE_CTS_TCL            = $(RCX_FLOW)/weyburn_rcx/cts.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L \
+                                -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx12f_ASAP7_75t_SL \
                                 -sink_clustering_size 25 -sink_clustering_max_diameter 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(RCX_FLOW)/weyburn_rcx/post_cts.tcl
-export RCX_PORT_INSERTION_PS  = 150
+export RCX_PORT_INSERTION_PS  = $(shell cat $(RCX_PORT_VIEWS)/rcx_port_insertion_slow.txt 2>/dev/null)
+
+# The top's registers spread about 25 ps above their mean and a partition's
+# about 11 ps, so the top's mean leads by 12 ps at the tree stage. After
+# extraction the lead read 24.5 ps at SS (T10), and skew 55.8 ps.
+export RCX_TOP_LEAD_PS        = 12
 export SETUP_SLACK_MARGIN     = 10
-export HOLD_SLACK_MARGIN      = 20
+
+# As in the partition: extraction reads hold up to 9.7 ps below the tree
+# stage's estimate, and flat timing 4.3 ps below a level's own run.
+export HOLD_SLACK_MARGIN      = 15
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -8,7 +8,7 @@ set clock_net [[$block findBTerm clk_dsp] getNet]
 
 # The net takes its own name, because an instance and a net of one name
 # leave the net without parasitics in the extracted SPEF.
-proc add_clock_buffer {name x y {master BUFx12f_ASAP7_75t_L}} {
+proc add_clock_buffer {name x y {master BUFx12f_ASAP7_75t_SL}} {
   set block [ord::get_db_block]
   set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
@@ -52,12 +52,18 @@ proc pin_xy {iterm} {
 # Both gates sit beside the clock pin, so they take the clock straight from
 # the pin net, ahead of the register tree.
 set port_gates {}
+set dac_gates  {}
 foreach held $::rcx_held_clock_pins {
   lassign $held name pin
   set inst [$block findInst $name]
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match u_port* $name]} {
     [$inst findITerm $pin] connect $clock_net
     lappend port_gates $inst
+  } else {
+    lappend dac_gates $inst
   }
 }
 
@@ -127,6 +133,42 @@ foreach gate $port_gates {
 }
 
 # ----------------------------------------------------------------------------
+# DAC branch
+# ----------------------------------------------------------------------------
+# Both DAC gates move to the east end of the channel, in the DAC strip, with
+# dac0 on the north side and dac1 on the south, so each gated net spreads
+# over its own half of the east edge. One ungated branch feeds both, from
+# the clock pin along the route of the port branches and on through the
+# channel, with a BUFx12f at most every 60 um.
+set core       [$block getCoreArea]
+set clock_box  [[lindex [[$block findBTerm clk_dsp] getBPins] 0] getBBox]
+set root_x     [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0}]
+set root_y     [$clock_box yMax]
+set dac_x      [expr {[$core xMax] - round(3.0 * $dbu)}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach gate $dac_gates {
+  set side [expr {[string match u_dac0* [$gate getName]] ? 1 : -1}]
+  set y [expr {$channel_y + $side * 2 * $row_height - ($side < 0 ? $row_height : 0)}]
+  $gate setLocation [expr {int($dac_x / $site_width) * $site_width}] [expr {int($y / $row_height) * $row_height}]
+}
+
+set route  [list $root_x $root_y $strip_x $root_y $strip_x $channel_y $dac_x $channel_y]
+set length [expr {abs($strip_x - $root_x) + abs($channel_y - $root_y) + abs($dac_x - $strip_x)}]
+set stages [expr {int(ceil($length / $spacing)) - 1}]
+set net $clock_net
+for {set stage 1} {$stage <= $stages} {incr stage} {
+  lassign [point_along $route [expr {$length * $stage / ($stages + 1)}]] x y
+  set inst [add_clock_buffer "clkbranch_dac_$stage" $x $y]
+  [$inst findITerm A] connect $net
+  set net [[$inst findITerm Y] getNet]
+}
+foreach gate $dac_gates {
+  [$gate findITerm CLK] connect $net
+}
+puts [format "weyburn_rcx DAC branch: %.0f um, %d buffers" [expr {$length / $dbu}] $stages]
+
+# ----------------------------------------------------------------------------
 # Timing of the tree
 # ----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
@@ -137,19 +179,16 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# SRAM clocks on the register tree
+# Tree buffers and arrivals
 # ----------------------------------------------------------------------------
-# Each SRAM gets a buffer of its own at its clock pin, since the pin loads
-# like 50 flops. The buffer hangs on the net of the ungated tree, within
-# 50 um, whose arrival at SS is nearest the mean arrival of its own FIFO's
-# registers less one buffer stage (30 ps), so that its read data meets them
-# as register data would.
 set tree [tree_buffers $clock_net]
 if {[llength $tree] == 0} {
   utl::error FLW 931 "no clock tree buffer found below clk_dsp"
 }
 
+# Paths are searched only after a timing update, which the worst slack forces.
 proc arrival_ps {pin_name} {
+  sta::worst_slack_cmd max
   set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
   set found  [::clock_arrival::at_vertex $vertex rise]
   if {![dict exists $found clk_dsp slow]} {
@@ -157,55 +196,6 @@ proc arrival_ps {pin_name} {
   }
   return [expr {1e12 * [dict get $found clk_dsp slow]}]
 }
-
-set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_dsp]
-foreach held $::rcx_held_clock_pins {
-  lassign $held name pin
-  set inst [$block findInst $name]
-  if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
-    continue
-  }
-  set fifo [lindex [split $name /] 0]
-  set times {}
-  dict for {register corners} $registers {
-    if {[string match $fifo/* [get_full_name $register]]} {
-      lappend times [expr {1e12 * [dict get $corners slow]}]
-    }
-  }
-  set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-
-  set iterm [$inst findITerm $pin]
-  lassign [pin_xy $iterm] x y
-  set best ""
-  foreach buffer $tree {
-    lassign [$buffer getLocation] buffer_x buffer_y
-    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-    if {$distance > 50 * $dbu} {
-      continue
-    }
-    set time [arrival_ps [$buffer getName]/Y]
-    if {$time eq ""} {
-      continue
-    }
-    set error [expr {abs($time + 30.0 - $target) + 0.2 * $distance / $dbu}]
-    if {$best eq "" || $error < $best_error} {
-      set best       $buffer
-      set best_error $error
-      set best_time  $time
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 933 "no clock tree buffer within 50 um of $name"
-  }
-  set sram_buffer [add_clock_buffer "clksram_$fifo" [expr {$x + ($x > [lindex [$inst getLocation] 0] ? -2 : 2) * $dbu}] $y]
-  $iterm connect [[$sram_buffer findITerm Y] getNet]
-  [$sram_buffer findITerm A] connect [[$best findITerm Y] getNet]
-  puts [format "weyburn_rcx SRAM clock %s from %s, %.1f ps against its FIFO's %.1f ps" \
-          $name [$best getName] $best_time $target]
-}
-global_connect
-detailed_placement
-estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Gated groups brought to the common arrival
@@ -317,6 +307,102 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# SRAM clocks on the register tree
+# ----------------------------------------------------------------------------
+# Each SRAM gets a buffer of its own at its clock pin, since the pin loads
+# like 50 flops. The buffer sits 2 um from the pin, so its output stands in
+# for the pin. It hangs on the net of the ungated tree, within 50 um, that
+# brings the pin 15 ps ahead of the mean arrival of its own
+# FIFO's registers, once those are balanced above. The SRAM inputs need
+# about 50 ps of hold, which the early clock shortens, and its read data
+# still meets the read buffer as register data would. The buffer stage is
+# taken as 40 ps at first and then as measured, and a pin more than 8 ps off
+# its target is hung again.
+proc sram_target_ps {fifo} {
+  set times {}
+  dict for {register corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_dsp] {
+    if {[string match $fifo/* [get_full_name $register]]} {
+      lappend times [expr {1e12 * [dict get $corners slow]}]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - 15.0}]
+}
+
+proc sram_feed {tree x y target stage} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  foreach buffer $tree {
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {$distance > 50 * $dbu} {
+      continue
+    }
+    set time [arrival_ps [$buffer getName]/Y]
+    if {$time eq ""} {
+      continue
+    }
+    set error [expr {abs($time + $stage - $target) + 0.2 * $distance / $dbu}]
+    if {$best eq "" || $error < $best_error} {
+      set best       $buffer
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+set sram_pins {}
+foreach held $::rcx_held_clock_pins {
+  lassign $held name pin
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+    continue
+  }
+  set fifo   [lindex [split $name /] 0]
+  set target [sram_target_ps $fifo]
+  set iterm  [$inst findITerm $pin]
+  lassign [pin_xy $iterm] x y
+  set best [sram_feed $tree $x $y $target 40.0]
+  if {$best eq ""} {
+    utl::error FLW 933 "no clock tree buffer within 50 um of $name"
+  }
+  set sram_buffer [add_clock_buffer "clksram_$fifo" [expr {$x + ($x > [lindex [$inst getLocation] 0] ? -2 : 2) * $dbu}] $y]
+  $iterm connect [[$sram_buffer findITerm Y] getNet]
+  [$sram_buffer findITerm A] connect [[$best findITerm Y] getNet]
+  lappend sram_pins [list $name $pin $fifo $target $sram_buffer $best $x $y]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+set rehung 0
+foreach entry $sram_pins {
+  lassign $entry name pin fifo target sram_buffer best x y
+  set now  [arrival_ps [$sram_buffer getName]/Y]
+  set feed [arrival_ps [$best getName]/Y]
+  if {$now eq "" || $feed eq ""} {
+    utl::error FLW 936 "no clock arrival at [$sram_buffer getName] or [$best getName]"
+  }
+  set stage [expr {$now - $feed}]
+  if {abs($now - $target) > 8.0} {
+    set better [sram_feed $tree $x $y $target $stage]
+    if {$better ne "" && $better ne $best} {
+      set input [$sram_buffer findITerm A]
+      $input disconnect
+      $input connect [[$better findITerm Y] getNet]
+      set best $better
+      incr rehung
+    }
+  }
+  puts [format "weyburn_rcx SRAM clock %s from %s, %.1f ps against a target of %.1f ps, stage %.1f ps" \
+          $name [$best getName] $now $target $stage]
+}
+if {$rehung > 0} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Reset input delays
 # ----------------------------------------------------------------------------
 # In mode shift the tester drives both resets like scan inputs, from 0 ps
@@ -372,9 +458,19 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # The partition's registers see its clock pin plus its own insertion delay
 # (RCX_PORT_INSERTION_PS at SS, from its routed database). The top's
-# registers are brought to that arrival by buffers ahead of the register
-# tree's root, or the port branches by buffers behind their gates.
+# registers are brought to RCX_TOP_LEAD_PS ahead of them by buffers between
+# the clock pin and the register tree. The top's own registers spread wider
+# than a partition's, so the lead puts the latest register of either level
+# at about the same arrival.
+#
+# The port branches are never lengthened here, because every register of
+# both partitions would follow. Where the top comes out late, a root delay
+# buffer is taken out again, and with none left the top stays late.
 set partition_ps $::env(RCX_PORT_INSERTION_PS)
+set lead_ps      $::env(RCX_TOP_LEAD_PS)
+if {![string is double -strict $partition_ps]} {
+  utl::error FLW 935 "the partition's insertion at SS is missing from its views (RCX_PORT_INSERTION_PS '$partition_ps')"
+}
 
 proc partition_pin_ps {} {
   set times {}
@@ -385,59 +481,76 @@ proc partition_pin_ps {} {
   return [expr {1e12 * [tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+# One fixed root buffer takes every load of the pin net but the port gates,
+# so that the pin net's load, and with it the port branches, stays the same
+# while delay buffers are added or taken out below the root buffer. Without
+# it, the first root delay sped the partition pins up by 33 ps, a larger step
+# than the balance window.
+set bterm_box [[lindex [[$block findBTerm clk_dsp] getBPins] 0] getBBox]
+set root_x [expr {([$bterm_box xMin] + [$bterm_box xMax]) / 2}]
+set root_y [expr {[$bterm_box yMax] + round(1.08 * $dbu)}]
+set root   [add_clock_buffer clkroot $root_x $root_y]
+set root_net [[$root findITerm Y] getNet]
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal] && [lsearch -exact $port_gates [$iterm getInst]] < 0} {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+}
+[$root findITerm A] connect $clock_net
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 set root_delays 0
 for {set round 0} {$round < 12} {incr round} {
   set top_ps [top_mean_ps]
   set pin_ps [partition_pin_ps]
-  set offset [expr {$top_ps - ($pin_ps + $partition_ps)}]
-  puts [format "weyburn_rcx balance %d: top registers %.1f ps, partition pins %.1f ps, partition registers %.1f ps, offset %+.1f ps" \
+  set offset [expr {$top_ps - ($pin_ps + $partition_ps) + $lead_ps}]
+  puts [format "weyburn_rcx balance %d: top registers %.1f ps, partition pins %.1f ps, partition registers %.1f ps, off the lead by %+.1f ps" \
           $round $top_ps $pin_ps [expr {$pin_ps + $partition_ps}] $offset]
-  if {abs($offset) <= 8.0} {
-    break
-  }
 
-  if {$offset < 0} {
-    # Top registers early: one more buffer between the pin and the tree
+  if {$offset > 8.0 && $root_delays > 0} {
+    # Top late: the newest root delay buffer out again
+    set inst  [$block findInst "clkdelay_root_$root_delays"]
+    set net   [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    foreach iterm $loads {
+      $iterm connect $root_net
+    }
+    incr root_delays -1
+  } elseif {$offset < -14.0} {
+    # Top early: one more buffer below the root buffer
     incr root_delays
-    set bterm_box [[lindex [[$block findBTerm clk_dsp] getBPins] 0] getBBox]
-    set x [expr {([$bterm_box xMin] + [$bterm_box xMax]) / 2}]
-    set y [expr {[$bterm_box yMax] + round(1.08 * $dbu)}]
-    set inst [add_clock_buffer "clkdelay_root_$root_delays" $x $y]
+    set inst [add_clock_buffer "clkdelay_root_$root_delays" $root_x [expr {$root_y + $root_delays * round(0.27 * $dbu)}]]
     set delayed [[$inst findITerm Y] getNet]
-    foreach iterm [$clock_net getITerms] {
-      if {[$iterm isInputSignal] && [lsearch -exact $port_gates [$iterm getInst]] < 0} {
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm isInputSignal]} {
         $iterm disconnect
         $iterm connect $delayed
       }
     }
-    [$inst findITerm A] connect $clock_net
+    [$inst findITerm A] connect $root_net
   } else {
-    # Top registers late: one more buffer behind each port gate
-    foreach gate $port_gates {
-      set port  [lindex [split [$gate getName] _] 1]
-      set count [expr {[dict get $::rcx_port_branches $port] + 1}]
-      dict set ::rcx_port_branches $port $count
-      lassign [$gate getLocation] x y
-      set inst [add_clock_buffer "clkbranch_${port}_delay_$count" [expr {$x + 2 * $dbu}] $y]
-      set gated [[$gate findITerm GCLK] getNet]
-      set loads {}
-      foreach iterm [$gated getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend loads $iterm
-        }
-      }
-      foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect [[$inst findITerm Y] getNet]
-      }
-      [$inst findITerm A] connect $gated
-    }
+    break
   }
   global_connect
   detailed_placement
   estimate_parasitics -placement
 }
 puts "weyburn_rcx balance: $root_delays root delay buffers, port branches $::rcx_port_branches"
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] .. common scan_reorder.tcl]
 
 # ----------------------------------------------------------------------------
 # Port budgets and repair

@@ -33,8 +33,9 @@ PORT_VIEWS        = $(RCX_PORT_RESULTS)/rcx_port.lef $(RCX_PORT_RESULTS)/rcx_por
 
 .PHONY: weyburn_rcx_synth weyburn_rcx_floorplan weyburn_rcx_gpl weyburn_rcx_place \
         weyburn_rcx_cts weyburn_rcx_route weyburn_rcx_final weyburn_rcx_handoff \
+        weyburn_rcx_views weyburn_rcx_check_views \
         weyburn_rcx_gplcheck weyburn_rcx_check weyburn_rcx_early weyburn_rcx_image \
-        weyburn_rcx_bumps floorplan_check_selftest
+        weyburn_rcx_bumps weyburn_rcx_congestion floorplan_check_selftest
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -70,19 +71,68 @@ weyburn_rcx_final:
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-HANDOFF_DIR ?= $(RCX_ROOT)/build/handoff
+HANDOFF_DIR     ?= $(RCX_ROOT)/build/handoff
+HANDOFF_THREADS ?= 4
+VIEWS_DIR       ?= $(RCX_ROOT)/views
+
+# The sessions keep their logs in the hand-off folder, so the routed top's
+# own folders are only read.
+HANDOFF_MAKE = $(TOP_MAKE) NUM_CORES=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) \
+                 LOG_DIR=$(HANDOFF_DIR)/logs REPORTS_DIR=$(HANDOFF_DIR)/reports \
+                 OBJECTS_DIR=$(HANDOFF_DIR)/objects
+
+# Each mode's constraints as the routed database resolves them at SS, so the
+# copy needs neither the sign-off helpers nor the search for the mean arrival.
+define HANDOFF_SDC_TCL
+foreach file $$::env(SLOW_LIB_FILES) {
+  read_liberty $$file
+}
+read_db $$::env(RESULTS_DIR)/6_final.odb
+read_spef $$::env(RESULTS_DIR)/6_final.spef
+set ::clock_tree_built 1
+read_sdc $$::env(HANDOFF_SDC_SOURCE)
+set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $$::env(HANDOFF_SDC)
+endef
+export HANDOFF_SDC_TCL
+
+# handoff_header FILE,LINE puts LINE first in FILE. LINE holds no comma,
+# which would end the argument.
+handoff_header = sed -i '1i $(2)' $(1)
+
+HANDOFF_TEXT_VIEWS = weyburn_rcx.lef weyburn_rcx_slow.lib weyburn_rcx_fast.lib \
+                     weyburn_rcx.func.sdc weyburn_rcx.shift.sdc
 
 weyburn_rcx_handoff:
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	$(foreach corner,slow fast,$(TOP_MAKE) run RUN_SCRIPT=$(RCX_ROOT)/flow/weyburn_rcx/abstract.tcl \
-	  RUN_LOG_NAME_STEM=handoff_$(corner) CORNERS=$(corner) HANDOFF_DIR=$(HANDOFF_DIR) &&) true
-	cp $(TOP_RESULTS)/6_final.gds   $(HANDOFF_DIR)/weyburn_rcx.gds
-	cp $(TOP_RESULTS)/6_final.v     $(HANDOFF_DIR)/weyburn_rcx.v
-	cp $(TOP_RESULTS)/6_final.spef  $(HANDOFF_DIR)/weyburn_rcx.spef
-	cp $(RCX_ROOT)/constraints/weyburn_rcx.func.sdc  $(HANDOFF_DIR)/
-	cp $(RCX_ROOT)/constraints/weyburn_rcx.shift.sdc $(HANDOFF_DIR)/
+	$(foreach corner,slow fast,$(HANDOFF_MAKE) run RUN_SCRIPT=$(RCX_ROOT)/flow/weyburn_rcx/abstract.tcl \
+	  RUN_LOG_NAME_STEM=handoff_$(corner) CORNERS=$(corner) &&) true
+	$(call handoff_header,$(HANDOFF_DIR)/weyburn_rcx.lef,# weyburn_rcx.lef  Abstract written by make handoff (flow/weyburn_rcx/abstract.tcl))
+	$(call handoff_header,$(HANDOFF_DIR)/weyburn_rcx_slow.lib,/* weyburn_rcx_slow.lib  Timing view at SS written by make handoff (flow/weyburn_rcx/abstract.tcl) */)
+	$(call handoff_header,$(HANDOFF_DIR)/weyburn_rcx_fast.lib,/* weyburn_rcx_fast.lib  Timing view at FF written by make handoff (flow/weyburn_rcx/abstract.tcl) */)
+	printf '%s\n' "$$HANDOFF_SDC_TCL" > $(HANDOFF_DIR)/write_sdc.tcl
+	$(foreach mode,func shift,$(HANDOFF_MAKE) run RUN_SCRIPT=$(HANDOFF_DIR)/write_sdc.tcl \
+	  RUN_LOG_NAME_STEM=handoff_$(mode)_sdc HANDOFF_SDC_SOURCE=$(RCX_ROOT)/constraints/weyburn_rcx.$(mode).sdc \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/weyburn_rcx.$(mode).sdc &&) true
+	$(foreach mode,func shift,$(call handoff_header,$(HANDOFF_DIR)/weyburn_rcx.$(mode).sdc,# weyburn_rcx.$(mode).sdc  Mode $(mode) on the routed block written by make handoff (flow/weyburn_rcx/weyburn_rcx.mk)) &&) true
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/weyburn_rcx.gds
+	cat $(RCX_PORT_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v > $(HANDOFF_DIR)/weyburn_rcx.v
+	$(call handoff_header,$(HANDOFF_DIR)/weyburn_rcx.v,// weyburn_rcx.v  Netlist of both levels written by make handoff)
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/weyburn_rcx.spef
+	cp $(RCX_PORT_RESULTS)/6_final.spef $(HANDOFF_DIR)/rcx_port.spef
+	cd $(HANDOFF_DIR) && sha256sum $(TOP_RESULTS)/6_final.odb $(RCX_PORT_RESULTS)/6_final.odb \
+	  $(HANDOFF_TEXT_VIEWS) weyburn_rcx.gds weyburn_rcx.v weyburn_rcx.spef rcx_port.spef > sources.sha256
 	ls -l $(HANDOFF_DIR)
+
+# The text views that chip integration reads, copied for commit
+weyburn_rcx_views:
+	mkdir -p $(VIEWS_DIR)
+	cd $(HANDOFF_DIR) && cp $(HANDOFF_TEXT_VIEWS) $(VIEWS_DIR)/
+
+# Each Liberty view against flat timing of both routed levels at the ports
+weyburn_rcx_check_views:
+	cd $(RCX_ROOT) && bash scripts/check_views.sh $(HANDOFF_DIR)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -132,6 +182,12 @@ floorplan_check_selftest:
 	cd $(RCX_ROOT) && ! TOP_RESULTS=$(TOP_RESULTS) PORT_RESULTS=$(RCX_PORT_RESULTS) PLACED_ODB=$(SELFTEST)/sram_r90.odb \
 	  openroad -exit -no_init scripts/check_floorplan.tcl > $(SELFTEST)/sram_r90.log
 	grep "^FAIL  sram_orientation" $(SELFTEST)/sram_r90.log
+	@echo "== outline of the first full pass, floorplan check"
+	cd $(RCX_ROOT) && PLACED_ODB=$(TOP_PLACED) FAULT_ODB=$(SELFTEST)/wrong_outline.odb \
+	  openroad -exit -no_init tests/cases/floorplan_wrong_outline.tcl
+	cd $(RCX_ROOT) && ! TOP_RESULTS=$(TOP_RESULTS) PORT_RESULTS=$(RCX_PORT_RESULTS) PLACED_ODB=$(SELFTEST)/wrong_outline.odb \
+	  PENDING_FILE=/dev/null openroad -exit -no_init scripts/check_floorplan.tcl > $(SELFTEST)/wrong_outline.log
+	grep "^FAIL  utilization" $(SELFTEST)/wrong_outline.log
 	@echo "== tap cell inside an SRAM keep-out, floorplan check"
 	cd $(RCX_ROOT) && PLACED_ODB=$(TOP_PLACED) FAULT_ODB=$(SELFTEST)/cell_in_keepout.odb \
 	  openroad -exit -no_init tests/cases/floorplan_cell_in_keepout.tcl
@@ -177,6 +233,12 @@ weyburn_rcx_image:
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/weyburn_rcx/image.tcl
 	cd $(RCX_ROOT) && IMAGE_ODB=$(TOP_RESULTS)/6_final.odb IMAGE_PNG=$(TOP_WORK)/routed.png IMAGE_RESOLUTION=0.3 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/weyburn_rcx/image.tcl
+
+# Global-route usage of the crossbar strip, the port channel and the SRAM
+# field, from the database after the tree
+weyburn_rcx_congestion:
+	cd $(RCX_ROOT) && CONGESTION_ODB=$(TOP_RESULTS)/4_cts.odb CONGESTION_OUT=$(TOP_WORK)/congestion \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(TOP_THREADS) flow/weyburn_rcx/congestion.tcl
 
 # Feed points for signoff/weyburn_rcx.toml, pasted under its [power] table
 weyburn_rcx_bumps:

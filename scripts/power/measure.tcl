@@ -96,6 +96,19 @@ foreach sram $srams {
   set sram_w [expr {$sram_w + [lindex [sta::instance_power $sram $scene] 3]}]
 }
 
+# Split by level, in watts: internal, switching, leakage and total
+set split [open $report/levels.txt w]
+puts $split "LEVEL design [lrange $design 0 3]"
+foreach partition {u_port0 u_port1} {
+  puts $split "LEVEL $partition [sta::instance_power [get_cells $partition] $scene]"
+}
+set sram_split {0.0 0.0 0.0 0.0}
+foreach sram $srams {
+  set sram_split [lmap sum $sram_split part [sta::instance_power $sram $scene] {expr {$sum + $part}}]
+}
+puts $split "LEVEL sram $sram_split"
+close $split
+
 report_power > $report/power.txt
 report_power -instances $srams >> $report/power.txt
 report_power -instances [get_cells {u_port0 u_port1}] >> $report/power.txt

@@ -1,0 +1,315 @@
+# ============================================================================
+# scan_reorder.tcl  Scan chains reordered by clock leaf after the tree
+# ============================================================================
+
+# The chains were stitched by location before the tree, so neighbours in a
+# chain often hang on different leaf buffers, and the skew between those
+# leaves eats the hold margin of a bare QN to SI hop. Here each clock's
+# flops are taken leaf by leaf, the leaves in a nearest-neighbour tour from
+# the scan pins, and cut again into chains of equal length. The chains keep
+# their ports, their head nets (behind any port buffer) and their tail pins.
+
+set block [ord::get_db_block]
+
+if {![info exists ::env(SCAN_CHAINS)] || $::env(SCAN_CHAINS) eq ""} {
+  utl::error FLW 960 "scan reorder: SCAN_CHAINS is not set"
+}
+set plan {}
+foreach entry $::env(SCAN_CHAINS) {
+  if {![regexp {^([^:]+):([0-9,]+)$} $entry -> clock indices]} {
+    utl::error FLW 961 "scan reorder: SCAN_CHAINS entry '$entry' is not clock:index,index"
+  }
+  dict set plan $clock [split $indices ,]
+}
+
+proc reorder_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc reorder_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+proc reorder_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc reorder_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Greedy tour over items {key x y}, from a start point
+proc reorder_tour {items start} {
+  set order {}
+  set here $start
+  while {[llength $items] > 0} {
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach item $items {
+      set distance [reorder_distance [lrange $item 1 2] $here]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set item [lindex $items $best]
+    lappend order $item
+    set here [lrange $item 1 2]
+    set items [lreplace $items $best $best]
+  }
+  return $order
+}
+
+# ----------------------------------------------------------------------------
+# Present chains
+# ----------------------------------------------------------------------------
+# Each chain is followed back from its scan_out port. The tail pin is the
+# load on the last flop's output that leads to the port, and the head net is
+# the net on the first flop's SI pin.
+set heads   [dict create]
+set tails   [dict create]
+set members [dict create]
+foreach index [lsort -integer [concat {*}[dict values $plan]]] {
+  set bterm [$block findBTerm "scan_out\[$index\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    utl::error FLW 962 "scan reorder: scan_out\[$index\] has no net"
+  }
+  set net   [$bterm getNet]
+  set sink  ""
+  set tail  ""
+  set chain {}
+  while {1} {
+    set driver [reorder_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      if {[llength $chain] == 0} {
+        set tail $sink
+      }
+      lappend chain $inst
+      set sink [$inst findITerm SI]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set sink [$inst findITerm A]
+    } else {
+      utl::error FLW 963 "scan reorder: chain $index passes through [$inst getName] ($master)"
+    }
+    set net [$sink getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 964 "scan reorder: chain $index is open at [$inst getName]"
+    }
+  }
+  if {[llength $chain] == 0 || $tail eq ""} {
+    utl::error FLW 965 "scan reorder: chain $index holds no scan flop"
+  }
+  dict set heads   $index [[[lindex $chain end] findITerm SI] getNet]
+  dict set tails   $index $tail
+  dict set members $index $chain
+}
+
+# ----------------------------------------------------------------------------
+# New order by clock leaf
+# ----------------------------------------------------------------------------
+# West edge of the partitions, where a top holds them
+set far_x ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rcx_port"} {
+    set west [[$inst getBBox] xMin]
+    set far_x [expr {$far_x eq "" ? $west : min($far_x, $west)}]
+  }
+}
+
+set orders [dict create]
+dict for {clock indices} $plan {
+  set flops {}
+  foreach index $indices {
+    lappend flops {*}[dict get $members $index]
+  }
+  if {[llength $flops] == 0} {
+    utl::error FLW 966 "scan reorder: no flop on the $clock chains"
+  }
+
+  # Leaves, each with its flops and their centroid
+  set leaves [dict create]
+  foreach inst $flops {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set items {}
+  dict for {leaf insts} $leaves {
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+      lassign [reorder_centre $inst] cx cy
+      set x [expr {$x + $cx}]
+      set y [expr {$y + $cy}]
+    }
+    set count [llength $insts]
+    lappend items [list $leaf [expr {$x / $count}] [expr {$y / $count}]]
+  }
+
+  set first_pin [lindex [[$block findBTerm "scan_in\[[lindex $indices 0]\]"] getBPins] 0]
+  set pin_box   [$first_pin getBBox]
+  set here [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]]
+
+  # Leaves beyond the west edge of the partitions (the DAC registers at the
+  # top) are reached through the channel between them. They join the tour
+  # where they add the least wire, and no chain ends among them, so no
+  # chain end runs past a partition to the scan pins.
+  set near {}
+  set far  {}
+  foreach item $items {
+    if {$far_x ne "" && [lindex $item 1] > $far_x} {
+      lappend far $item
+    } else {
+      lappend near $item
+    }
+  }
+  set route [reorder_tour $near $here]
+  foreach item $far {
+    set best 0
+    set best_cost Inf
+    for {set index 0} {$index < [llength $route] - 1} {incr index} {
+      set a [lrange [lindex $route $index] 1 2]
+      set b [lrange [lindex $route [expr {$index + 1}]] 1 2]
+      set f [lrange $item 1 2]
+      set cost [expr {[reorder_distance $a $f] + [reorder_distance $f $b] - [reorder_distance $a $b]}]
+      if {$cost < $best_cost} {
+        set best $index
+        set best_cost $cost
+      }
+    }
+    set route [linsert $route [expr {$best + 1}] $item]
+  }
+
+  set order {}
+  set far_flops [dict create]
+  foreach item $route {
+    set flop_items {}
+    foreach inst [dict get $leaves [lindex $item 0]] {
+      lappend flop_items [list $inst {*}[reorder_centre $inst]]
+      if {[lsearch -exact $far $item] >= 0} {
+        dict set far_flops $inst 1
+      }
+    }
+    foreach flop_item [reorder_tour $flop_items $here] {
+      lappend order [lindex $flop_item 0]
+      set here [lrange $flop_item 1 2]
+    }
+  }
+
+  set count  [llength $order]
+  set groups [llength $indices]
+  set cuts   [list 0]
+  for {set g 1} {$g < $groups} {incr g} {
+    set cut [expr {$g * $count / $groups}]
+    while {$cut < $count - 1 && ([dict exists $far_flops [lindex $order [expr {$cut - 1}]]] ||
+                                 [dict exists $far_flops [lindex $order $cut]])} {
+      incr cut
+    }
+    lappend cuts $cut
+  }
+  lappend cuts $count
+  for {set g 0} {$g < $groups} {incr g} {
+    dict set orders [lindex $indices $g] [lrange $order [lindex $cuts $g] [expr {[lindex $cuts [expr {$g + 1}]] - 1}]]
+  }
+  puts [format "scan reorder: %s %d flops on %d leaves, %d beyond the partitions" $clock $count [dict size $leaves] [llength $far]]
+}
+
+# ----------------------------------------------------------------------------
+# Stitch again
+# ----------------------------------------------------------------------------
+set shared 0
+set hops   0
+dict for {index order} $orders {
+  set previous [dict get $heads $index]
+  set previous_leaf ""
+  foreach inst $order {
+    set scan_in [$inst findITerm SI]
+    if {[$scan_in getNet] ne "NULL"} {
+      $scan_in disconnect
+    }
+    $scan_in connect $previous
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "scan_chain${index}_[$inst getId]"]
+    }
+    set previous [$output getNet]
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$previous_leaf ne ""} {
+      incr hops
+      if {$leaf eq $previous_leaf} {
+        incr shared
+      }
+    }
+    set previous_leaf $leaf
+  }
+  set tail [dict get $tails $index]
+  $tail disconnect
+  $tail connect $previous
+  set tail_inst [$tail getInst]
+  $tail_inst setLocation {*}[[lindex $order end] getLocation]
+}
+puts [format "scan reorder: %d of %d hops between flops of one leaf" $shared $hops]
+
+# ----------------------------------------------------------------------------
+# Buffers and nets left without loads
+# ----------------------------------------------------------------------------
+# Buffers that the placement repair put between two old neighbours now
+# drive nothing.
+set removed_buffers 0
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB)} $master] || [string match clk* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [reorder_loads $net] > 0} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed_buffers
+    set removed 1
+  }
+}
+set removed_nets 0
+foreach net [$block getNets] {
+  if {[string match scan_chain* [$net getName]] && [reorder_loads $net] == 0} {
+    odb::dbNet_destroy $net
+    incr removed_nets
+  }
+}
+puts "scan reorder: $removed_buffers buffers and $removed_nets nets without loads removed"
+
+# ----------------------------------------------------------------------------
+# Trace
+# ----------------------------------------------------------------------------
+set ::env(SCAN_CHECK_ONLY) 1
+source [file join [file dirname [info script]] scan_stitch.tcl]
+unset ::env(SCAN_CHECK_ONLY)

@@ -50,7 +50,8 @@
       "+test=r8_resets",
       "+test=fifo_full_underflow +ignore_flags",
       "+test=collisions",
-      "+test=flush"
+      "+test=flush",
+      "+test=reset_edges +ignore_flags"
     ]
   },
   "spec": "doc/specification.rst",

@@ -9,7 +9,10 @@ Weyburn-RCX Design Review
 The plan was reviewed before design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
-hazards. A second reading of the plan added R14 to R17. Each finding below
+hazards. A second reading of the plan added R14 to R17, and a review of the
+changed floorplan and clock plan (the 54% outline, SLVT trees, the DAC
+branch, the chain order after the tree and the 15 ps hold margin) added R18
+to R20. Each finding below
 gives its failing case, its severity, the fix that the specification now
 carries, and the bench run or flow run that covers it. Bench runs are named
 by their plusargs (``test=NAME``).
@@ -64,6 +67,18 @@ R16    Stopping leaves unequal old data in the FIFOs, so the  medium    Flush co
 R17    Reset assertion skew lets part of the staged set       medium    Two more flops after each reset synchronizer before    STA of the reset
        clear in the edge where the commit request rises.                any synchronous reset or gate enable, so assertion     pipeline, bench
                                                                         is clocked and timed.                                  ``r7_commit_resets``
+R18    A scan hop between two leaves, repaired to +15 ps at   medium    The margin stays at 15 ps, because 20 ps would buffer  flat timing at FF, both
+       the tree stage, loses up to 15.4 ps to extraction                every hop on one leaf again (19.0 to 19.7 ps). The     modes, on each routed
+       (P06) and 4.3 ps more in flat timing, and reads                  shift is measured on each run, flat hold at FF is a    database
+       -4.4 ps at FF.                                                   check of make signoff, and a miss is mended by an
+                                                                        ECO on the routed database.
+R19    The first root delay buffer takes load off the pin     low       One fixed root buffer takes every load of the pin net  balance lines of the
+       net and speeds the partition pins up by 33 ps, more              but the port gates, so the pin net's load stays the    top's tree log, flat
+       than the balance window, so the loop can add and                 same while delay buffers are added or taken out.       skew
+       remove a buffer in every round and end at a 26 to
+       30 ps lead.
+R20    Figures in the specification and the flow settings     low       Corrected.                                             reading
+       did not recompute (die area, where the tree lands).
 =====  =====================================================  ========  =====================================================  ==========================
 
 2. Results on the layout

@@ -42,6 +42,14 @@ WAIT_MARGIN  = 600
 TIMED_MARGIN = 60
 WORD_PERIOD  = 4 * FRAME
 
+# Minimum reset lengths of the specification in clk_dsp cycles at the nominal
+# clocks: 4 pclk plus 8 clk_dsp cycles, and 6 pclk cycles
+DSP_NS        = 0.941
+PCLK_NS       = 10.0
+DSP_RESET_MIN = math.ceil((4 * PCLK_NS + 8 * DSP_NS) / DSP_NS)
+APB_RESET_MIN = math.ceil(6 * PCLK_NS / DSP_NS)
+OUTPUT_CLEAR  = 4
+
 # ============================================================================
 # Band contents
 # ============================================================================
@@ -93,6 +101,7 @@ class Case:
         self.end_cycle = None
         self.quiet_until = 0
         self.outstanding = False
+        self.reset_blind = None
 
     # --- control thread ------------------------------------------------------
 
@@ -721,6 +730,128 @@ def case_flush():
     return case
 
 
+def case_reset_edges():
+    case = Case("reset_edges", seed=0x5EED000C)
+    case.reset_blind = OUTPUT_CLEAR
+    rng = case.random
+    sources = [RandomBand(rng.getrandbits(32), 100) for _ in range(8)]
+    first = dict(arm=1, ports=3, slots=0x67,
+                 bands=[4, 1, 0, 0, 0, 7, 2, 0],
+                 channels=[3, 10, 0, 0, 0, 5, 12, 0],
+                 freqs=random_freqs(rng),
+                 gains=[6000, 6500])
+    second = dict(arm=1, ports=3, slots=0x9D,
+                  bands=[0, 0, 3, 6, 5, 0, 0, 1],
+                  channels=[0, 0, 7, 1, 14, 0, 0, 9],
+                  freqs=random_freqs(rng),
+                  gains=[7000, 5000])
+    third = dict(first, slots=0xA5, gains=[3000, 9000])
+    first_frames = 40
+    last_frames = 20
+    runs = [Timeline(), Timeline(), Timeline()]
+    bases = [0, 100, 200]
+    stream = []
+
+    def paced(run, first_word, last_word, start, stop):
+        mark = len(case.stream)
+        nominal_stream(case, runs[run], sources, range(8), first_word, last_word, 8, start)
+        stream.extend(a for a in case.stream[mark:] if a.cycle < stop)
+        del case.stream[mark:]
+
+    def burst(run, cycle, first_word, words):
+        for w in range(first_word, first_word + words):
+            for band in range(8):
+                stream.append(Action("stream", cycle, band=band, data=sources[band].word(bases[run] + w)))
+
+    # Both resets from power-up, each at its minimum length. The bench starts
+    # a record one drive after the one before, so the second is stamped cycle 1.
+    case.reset(dsp=True, apb=False, length=DSP_RESET_MIN)
+    case.rewind(1)
+    case.reset(dsp=False, apb=True, length=APB_RESET_MIN)
+    release = DSP_RESET_MIN
+
+    # First clk_dsp cycle after release: play_start finds ARM clear, and word 0
+    # of band 0 is already offered
+    case.rewind(release)
+    case.play()
+    case.play_cycle = None
+    burst(0, release, 0, 4)
+
+    # First pclk access after presetn release
+    case.at(1 + APB_RESET_MIN)
+    case.write(GAIN + 4, first["gains"][1])
+    case.read(ID)
+    case.stage(**first)
+    case.commit()
+    case.read(STATUS)
+    case.play(case.cursor + 100)
+    runs[0].add(case, 0, first_frames)
+
+    # presetn alone in playback, then a timed stop on the reset staged set
+    case.at(case.boundary(6) + 5)
+    reset = case.reset(dsp=False, apb=True, length=APB_RESET_MIN)
+    case.rewind(reset.cycle + APB_RESET_MIN)
+    case.read(ID)
+    case.write(GAIN, 4321)
+    case.read(GAIN)
+    case.read(CTRL)
+    case.change_at(first_frames, arm=0)
+
+    # Armed and stopped: play_start in the first cycle after presetn starts playback
+    case.stage(**first)
+    case.commit()
+    case.read(STATUS)
+    reset = case.reset(dsp=False, apb=True, length=APB_RESET_MIN)
+    case.rewind(reset.cycle + APB_RESET_MIN)
+    case.play()
+    case.read(CTRL)
+    runs[0].add(case, first_frames, 100)
+    case.stage(**second)
+
+    # rst_dsp_n alone in playback
+    stop = case.boundary(64) + 9
+    paced(0, 4, 40, DSP_RESET_MIN, stop - 100)
+    case.at(stop)
+    case.reset(dsp=True, apb=False, length=DSP_RESET_MIN)
+    release = stop + DSP_RESET_MIN
+    burst(1, stop + 1, 0, 1)
+    case.rewind(release)
+    case.play()
+    burst(1, release, 1, 3)
+    case.idle(150)
+    case.read(STATUS, mask=READ_FIELDS[STATUS])
+    case.read(CTRL)
+    case.commit()
+    case.play(case.cursor + 100)
+    runs[1].add(case, 4 * bases[1], 100)
+
+    # Both resets in playback, each at its minimum length
+    stop = case.boundary(10) + 3
+    paced(1, bases[1] + 4, bases[1] + 25, release, stop - 100)
+    case.at(stop)
+    case.reset(dsp=True, apb=False, length=DSP_RESET_MIN)
+    case.rewind(stop + 1)
+    case.reset(dsp=False, apb=True, length=APB_RESET_MIN)
+    release = stop + DSP_RESET_MIN
+    burst(2, stop + 2, 0, 1)
+    case.rewind(release)
+    case.play()
+    burst(2, release, 1, 3)
+    case.at(stop + 1 + APB_RESET_MIN)
+    case.write(NCO_FREQ + 8, 0x1234_5678)
+    case.read(ID)
+    case.read(NCO_FREQ + 8)
+    case.stage(**third)
+    case.commit()
+    case.play(case.cursor + 100)
+    runs[2].add(case, 4 * bases[2], last_frames + 64)
+    paced(2, bases[2] + 4, bases[2] + (last_frames + 64) // 4, release, case.output_cycle(last_frames))
+
+    case.stream = sorted(stream, key=lambda a: a.cycle)
+    case.end(case.output_cycle(last_frames))
+    return case
+
+
 CASES = [
     case_workload,
     case_idle,
@@ -733,6 +864,7 @@ CASES = [
     case_fifo_full_underflow,
     case_collisions,
     case_flush,
+    case_reset_edges,
 ]
 
 # ============================================================================
@@ -803,6 +935,8 @@ def main(argv):
             continue
         case = builder()
         outcome = evaluate(case.control + case.stream, case.end_cycle)
+        if case.reset_blind is not None:
+            outcome["blind"] = [(start, start + case.reset_blind) for start, _ in outcome["blind"]]
         write_case(case, outcome, out / case.name)
         valid = [len(outcome["ports"][p]) for p in (0, 1)]
         summary.append((case.name, case.end_cycle, valid, len(case.stream)))

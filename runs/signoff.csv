@@ -1,30 +1,30 @@
 name,figure,value
 rcx_port,bench_samples_per_port_cycle,1
 rcx_port,bench_start_latency_cycles,60
-rcx_port,cell_area_um2,4750.83
-rcx_port,core_area_um2,8470.54
-rcx_port,die_area_um2,8913.19
+rcx_port,cell_area_um2,4535.56
+rcx_port,core_area_um2,7835.58
+rcx_port,die_area_um2,8259.57
 rcx_port,excepted_endpoints,0
 rcx_port,exceptions,4
-rcx_port,hold_slack_ns,0.013927
+rcx_port,hold_slack_ns,0.010357
 rcx_port,period_ns,0.941
-rcx_port,power_mw,18.7287
-rcx_port,setup_slack_ns,0.0616
+rcx_port,power_mw,18.4962
+rcx_port,setup_slack_ns,0.058317
 rcx_port,synth_cells,30469
 rcx_port,timed_endpoints,16850
-rcx_port,wire_length_um,105240
+rcx_port,wire_length_um,102108
 weyburn_rcx,bench_samples_per_port_cycle,1
 weyburn_rcx,bench_start_latency_cycles,60
-weyburn_rcx,cell_area_um2,2854.79
-weyburn_rcx,core_area_um2,32757.2
-weyburn_rcx,die_area_um2,33592.3
+weyburn_rcx,cell_area_um2,2568.3
+weyburn_rcx,core_area_um2,30985
+weyburn_rcx,die_area_um2,31797.4
 weyburn_rcx,excepted_endpoints,1590
 weyburn_rcx,exceptions,18
-weyburn_rcx,hold_slack_ns,0.009636
+weyburn_rcx,hold_slack_ns,0.007495
 weyburn_rcx,max_delays_ns,0.941
 weyburn_rcx,period_ns,0.941
-weyburn_rcx,power_mw,70.5146
-weyburn_rcx,setup_slack_ns,0.079336
-weyburn_rcx,synth_cells,12512
+weyburn_rcx,power_mw,69.8863
+weyburn_rcx,setup_slack_ns,0.189131
+weyburn_rcx,synth_cells,12609
 weyburn_rcx,timed_endpoints,17240
-weyburn_rcx,wire_length_um,125111
+weyburn_rcx,wire_length_um,112559

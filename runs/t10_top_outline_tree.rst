@@ -85,5 +85,6 @@ heat map of the global router in percent per gcell):
   T08 crossbar_strip  6.5 x 129.6 um  mean 57.0%  p95 78.4%  max 91.9%  over 80% 2.8%
   T10 crossbar_strip  6.5 x 126.1 um  mean 54.5%  p95 74.3%  max 91.4%  over 80% 1.0%
 
-P06 failed its IR check, so T10 was not taken further than its own signoff
-run and flat timing, and the final top, T11, was built on P07.
+P06 failed its IR check, so T10 was taken no further than its flat timing
+and the timing checks of a signoff run, which passed (slack 45 of 45,
+corners 11 of 11). The final top, T11, was built on P07 (t11_top_signoff.rst).

@@ -33,9 +33,13 @@ port_results=build/rcx_port/results/asap7/rcx_port/base
 # ----------------------------------------------------------------------------
 # The partition first, because the top's check of levels reads its run, and
 # the hand-off views before the top, whose run compares them with views/.
-step signoff_rcx_port    signoff run signoff/rcx_port.toml -j "$threads"
+# RECORD=1 writes both runs' figures into runs/signoff.csv instead of
+# comparing them with it.
+record=()
+[ "${RECORD:-0}" = 1 ] && record=(--record)
+step signoff_rcx_port    signoff run signoff/rcx_port.toml -j "$threads" "${record[@]}"
 step handoff             make handoff
-step signoff_weyburn_rcx signoff run signoff/weyburn_rcx.toml -j "$threads"
+step signoff_weyburn_rcx signoff run signoff/weyburn_rcx.toml -j "$threads" "${record[@]}"
 
 # ----------------------------------------------------------------------------
 # Own checks on the routed databases

@@ -16,7 +16,7 @@ module rcx_dac_monitor #(
   output int          errors
 );
 
-  localparam int ResetCycles = 8;
+  localparam int ResetCycles = 4;
 
   int edges_in_reset = 0;
   int reported       = 0;

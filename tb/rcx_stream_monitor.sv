@@ -15,8 +15,10 @@ module rcx_stream_monitor (
 );
 
   localparam int ReadyCycles = 8;
+  localparam int FlagCycles  = 4;
 
   int edges_since_release = 0;
+  int edges_in_reset      = 0;
   bit ready_seen          = 0;
 
   initial errors = 0;
@@ -32,11 +34,17 @@ module rcx_stream_monitor (
     if (!rst_dsp_n) begin
       edges_since_release = 0;
       ready_seen = 0;
+      edges_in_reset++;
       if (s_axis_tvalid && s_axis_tready)
         report("word accepted while rst_dsp_n is low");
       else if (s_axis_tready)
         report("s_axis_tready high while rst_dsp_n is low");
+
+      // Edge n after the fall ends cycle n - 1
+      if (edges_in_reset > FlagCycles && fifo_below_half !== 8'hff)
+        report($sformatf("fifo_below_half %02h %0d cycles into rst_dsp_n", fifo_below_half, edges_in_reset - 1));
     end else if (edges_since_release <= ReadyCycles) begin
+      edges_in_reset = 0;
       edges_since_release++;
       ready_seen |= s_axis_tready;
 
@@ -47,6 +55,8 @@ module rcx_stream_monitor (
         if (fifo_below_half !== 8'hff)
           report($sformatf("fifo_below_half %02h after rst_dsp_n release", fifo_below_half));
       end
+    end else begin
+      edges_in_reset = 0;
     end
   end
 

@@ -197,9 +197,15 @@ module tb_weyburn_rcx;
   rcx_apb_monitor u_apb_monitor (
     .sample      (pclk_sample),
     .presetn     (presetn),
+    .rst_dsp_n   (rst_dsp_n),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
     .errors      (apb_errors)
   );
 
@@ -253,24 +259,35 @@ module tb_weyburn_rcx;
   // APB master
   // ==========================================================================
 
-  longint apb_done_cycle = 0;
-  bit     drained        = 1'b0;
+  longint apb_done_cycle    = 0;
+  bit     drained           = 1'b0;
+  bit     flush_written     = 1'b0;
+  bit     flush_outstanding = 1'b0;
 
   // Starts after the next pclk edge. Waits are counted only out of reset, so
   // an access begun inside presetn waits for the release and then completes.
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] value,
                             output logic [31:0] read_data, output bit slave_error);
-    int waits = 0;
-
     @(posedge pclk);
     #(ApbDriveNs);
+    apb_transfer(write, address, value, read_data, slave_error);
+  endtask
+
+  // Setup phase from now
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] value,
+                              output logic [31:0] read_data, output bit slave_error);
+    int waits = 0;
+
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite  = write;
     apb_paddr   = address;
     apb_pwdata  = write ? value : 32'h0;
-    if (write && address[11:2] == AddrCommit[11:2] && value[0] && value[2])
-      drained = 1'b1;
+    if (write && address[11:2] == AddrCommit[11:2] && value[0] && value[2]) begin
+      drained           = 1'b1;
+      flush_written     = 1'b1;
+      flush_outstanding = 1'b1;
+    end
 
     @(posedge pclk);
     #(ApbDriveNs);
@@ -290,6 +307,8 @@ module tb_weyburn_rcx;
     read_data      = apb_prdata;
     slave_error    = apb_pslverr;
     apb_done_cycle = cycle;
+    if (!write && (address[11:2] == AddrCommit[11:2] || address[11:2] == AddrStatus[11:2]) && !read_data[0])
+      flush_outstanding = 1'b0;
 
     @(posedge pclk);
     #(ApbDriveNs);
@@ -419,6 +438,47 @@ module tb_weyburn_rcx;
   end
 
   // ==========================================================================
+  // FIFO overflow
+  // ==========================================================================
+
+  // A band holds at most 258 words and the skid buffer 2 more. No band can
+  // have sent more than one word per 64 cycles since the first play_start, so
+  // words accepted minus that count is a lower bound on what the block holds.
+  // Words accepted while a flush is outstanding may be dropped by it, so they
+  // are not counted.
+  localparam int BandWords  = 258;
+  localparam int SkidWords  = 2;
+  localparam int WordCycles = 64;
+
+  longint held_lower[8]   = '{default: 0};
+  longint drain_from      = -1;
+  int     overflow_errors = 0;
+
+  always @(posedge dsp_sample) begin : overflow_check
+    longint drained_words;
+
+    if (!rst_dsp_n || flush_written) begin
+      held_lower    = '{default: 0};
+      drain_from    = -1;
+      flush_written = 1'b0;
+    end else begin
+      if (play_start && drain_from < 0)
+        drain_from = cycle + 1;
+      if (s_axis_tvalid && s_axis_tready && !flush_outstanding)
+        held_lower[s_axis_tdest]++;
+      drained_words = drain_from < 0 ? 0 : (cycle + 1 - drain_from) / WordCycles + 1;
+      for (int band = 0; band < 8; band++) begin
+        if (held_lower[band] - drained_words > BandWords + SkidWords) begin
+          overflow_errors++;
+          if (overflow_errors <= MismatchReports)
+            fail($sformatf("band %0d overflow: %0d words accepted, at most %0d played", band,
+                           held_lower[band], drained_words));
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Resets and play_start
   // ==========================================================================
 
@@ -449,12 +509,12 @@ module tb_weyburn_rcx;
     if (which[1]) presetn   = 1'b1;
   endtask
 
-  task automatic reset_now(input bit dsp, input bit apb);
+  task automatic reset_now(input bit dsp, input bit apb, input real dsp_extra_ns = 0.0);
     clear_of_edges();
     fork
       if (dsp) begin
         rst_dsp_n = 1'b0;
-        #(dsp_reset_ns);
+        #(dsp_reset_ns + dsp_extra_ns);
         clear_of_edges();
         rst_dsp_n = 1'b1;
       end
@@ -838,6 +898,7 @@ module tb_weyburn_rcx;
     case (name)
       "r7_commit_resets": return 2_000_000;
       "r8_resets":        return 100_000;
+      "reset_edges":      return 100_000;
       default:            return 0;
     endcase
   endfunction
@@ -853,11 +914,14 @@ module tb_weyburn_rcx;
   endfunction
 
   // Band words
-  task automatic queue_words(input int first, input int count, input longint from, input int spacing);
+  task automatic queue_words(input int first, input int count, input longint from, input int spacing,
+                             input int first_band = 0);
     record_t record;
 
     for (int k = 0; k < count; k++) begin
-      for (int band = 0; band < 8; band++) begin
+      for (int n = 0; n < 8; n++) begin
+        int band = (first_band + n) % 8;
+
         record.op    = OpStream;
         record.arg   = band;
         record.cycle = from + k * spacing;
@@ -888,11 +952,12 @@ module tb_weyburn_rcx;
     fail("STATUS.DSP_RESET still set long after rst_dsp_n release");
   endtask
 
-  // Minimum resets on both sides
-  task automatic clean_start();
+  // Minimum resets on both sides. A later rst_dsp_n release moves the frame
+  // count against pclk.
+  task automatic clean_start(input int shift = 0);
     next_drive();
     fork
-      reset_now(1'b1, 1'b1);
+      reset_now(1'b1, 1'b1, shift * dsp_period_ns);
       begin
         #(DriveDelayNs);
         stream_queue.delete();
@@ -945,8 +1010,8 @@ module tb_weyburn_rcx;
   endtask
 
   // Trial preparation
-  task automatic prepare_trial(input bit stage_second);
-    clean_start();
+  task automatic prepare_trial(input bit stage_second, input int shift = 0);
+    clean_start(shift);
     stage_config(1'b0);
     commit_wait();
     queue_words(0, PrefillWords, cycle, 0);
@@ -1171,21 +1236,38 @@ module tb_weyburn_rcx;
   endtask
 
   // Kind 1 is rst_dsp_n, 2 is presetn and 3 both. The offset counts from
-  // 1 ns after the edge that completes the COMMIT write.
-  task automatic commit_reset_trial(input int kind, input real offset_ns);
+  // 1 ns after the edge that completes the COMMIT write. A negative offset
+  // falls in the write itself, and presetn then holds the write over the
+  // reset, so that it completes as a new commit of the reset staged set.
+  task automatic commit_reset_trial(input int kind, input real offset_ns, input int shift = 0);
     bit          dsp = kind[0];
     bit          apb = kind[1];
+    bit          held = apb && offset_ns < 0.0;
     logic [31:0] unused;
     bit          refused;
     bit          applied_after = 1'b0;
     longint      cleared;
-    string       label = $sformatf("%s %0.1f ns into the commit", kind == 1 ? "rst_dsp_n" : kind == 2 ? "presetn" : "both resets", offset_ns);
+    string       label = $sformatf("%s %0.1f ns into the commit, frame shift %0d",
+                                   kind == 1 ? "rst_dsp_n" : kind == 2 ? "presetn" : "both resets", offset_ns, shift);
 
-    prepare_trial(1'b1);
+    prepare_trial(1'b1, shift);
 
-    apb_access(1'b1, AddrCommit, CommitGo, unused, refused);
-    #(offset_ns);
-    reset_now(dsp, apb);
+    if (offset_ns < 0.0) begin
+      fork
+        apb_access(1'b1, AddrCommit, CommitGo, unused, refused);
+        begin
+          @(posedge pclk);
+          #(2.0 * PclkPeriodNs + ApbDriveNs + offset_ns);
+          reset_now(dsp, apb);
+        end
+      join
+      if (kind == 2 && refused)
+        fail($sformatf("%s: the write held over presetn was refused", label));
+    end else begin
+      apb_access(1'b1, AddrCommit, CommitGo, unused, refused);
+      #(offset_ns);
+      reset_now(dsp, apb);
+    end
 
     // First access after release
     if (apb) begin
@@ -1202,9 +1284,9 @@ module tb_weyburn_rcx;
     expect_config(apb, 1'b1);
     if (apb)
       apb_expect(AddrCommit, 32'h0000_0007, 32'h0);
-    apb_expect(AddrStatus, StatusArmed | StatusPending, dsp && !applied_after ? 32'h0 : StatusArmed);
+    apb_expect(AddrStatus, StatusArmed | StatusPending, (dsp && !applied_after) || held ? 32'h0 : StatusArmed);
 
-    if (!dsp) begin
+    if (!dsp && !held) begin
       check_playback(label, 1'b1, 1'b1);
     end else begin
       if (apb)
@@ -1218,16 +1300,32 @@ module tb_weyburn_rcx;
     end
   endtask
 
-  // Steps finer than a clk_dsp cycle while the request crosses and the shadow
-  // waits for its boundary, then about a third of a pclk cycle until the
-  // acknowledge has returned, which takes about 90 ns.
+  // A reset that reaches clk_dsp steps finer than a clk_dsp cycle from the
+  // setup of the COMMIT write to the end of the handshake, about 90 ns later
+  // with the acknowledge back at zero in pclk, and presetn alone does so
+  // while the request crosses and the shadow waits for its boundary. Further
+  // passes move the frame count against pclk, so that the wait for the
+  // boundary and the acknowledge crossings take other lengths, and fall
+  // between the steps of the first pass.
   task automatic sweep_commit_resets();
     record_references();
     for (int kind = 1; kind <= 3; kind++) begin
-      for (real offset = 0.0; offset < 40.0; offset += 0.83)
-        commit_reset_trial(kind, offset);
-      for (real offset = 40.0; offset < 130.0; offset += 2.9)
-        commit_reset_trial(kind, offset);
+      real step       = kind == 2 ? 2.9 : 0.83;
+      real fine_until = kind == 2 ? 40.0 : 90.0;
+      real write_end  = kind == 2 ? -1.0 : 0.0;
+
+      for (real offset = -19.5; offset < write_end; offset += step)
+        commit_reset_trial(kind, offset, 0);
+      for (real offset = 0.0; offset < fine_until; offset += 0.83)
+        commit_reset_trial(kind, offset, 0);
+      for (real offset = fine_until; offset < 130.0; offset += 2.9)
+        commit_reset_trial(kind, offset, 0);
+
+      if (kind != 2)
+        for (real offset = -19.5; offset < 90.0; offset += 0.83)
+          commit_reset_trial(kind, offset, 5);
+      for (real offset = 0.42; offset < 60.0; offset += 0.83)
+        commit_reset_trial(kind, offset, 5);
     end
   endtask
 
@@ -1356,6 +1454,149 @@ module tb_weyburn_rcx;
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // Accesses at the end of a reset
+  // --------------------------------------------------------------------------
+
+  // presetn alone at its minimum length, released a set time before a pclk edge
+  task automatic presetn_release_before_edge(input real lead_ns);
+    real release_at;
+
+    clear_of_edges();
+    presetn = 1'b0;
+    #(apb_reset_ns);
+    release_at = next_pclk_edge - lead_ns;
+    while (release_at <= $realtime)
+      release_at += PclkPeriodNs;
+    #(release_at - $realtime);
+    presetn = 1'b1;
+  endtask
+
+  // An access whose setup phase meets the first pclk edge after release, and
+  // one that starts after that edge, must both wait and then take effect.
+  task automatic check_apb_after_presetn();
+    real         leads[] = '{0.3, 2.5, 5.0, 7.5, 9.7};
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit          refused;
+    longint      cleared;
+
+    clean_start();
+    foreach (leads[k]) begin
+      for (int early = 0; early < 2; early++) begin
+        value = 32'h0000_2000 + 32'(16 * k + early);
+        apb_write(AddrGain, 32'h0000_0777);
+        presetn_release_before_edge(leads[k]);
+        if (early)
+          apb_transfer(1'b1, AddrGain + 4, value, unused, refused);
+        else
+          apb_access(1'b1, AddrGain + 4, value, unused, refused);
+        if (refused)
+          fail($sformatf("first write after presetn, released %0.1f ns before an edge, was refused", leads[k]));
+        apb_expect(AddrGain + 4, 32'h0000_ffff, value);
+        apb_expect(AddrGain,     32'h0000_ffff, GainUnity);
+      end
+    end
+
+    // Write held across presetn
+    fork
+      apb_access(1'b1, AddrGain + 4, 32'h0000_3333, unused, refused);
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        #(PclkPeriodNs - 0.2);
+        reset_now(1'b0, 1'b1);
+      end
+    join
+    if (refused)
+      fail("write held across presetn was refused");
+    apb_expect(AddrGain + 4, 32'h0000_ffff, 32'h0000_3333);
+
+    // Commit as the first access, applying the reset staged set over an armed one
+    apb_write(AddrCtrl, 32'h0000_0001);
+    commit_wait();
+    apb_expect(AddrStatus, StatusArmed | StatusPending, StatusArmed);
+    presetn_release_before_edge(2.5);
+    apb_transfer(1'b1, AddrCommit, CommitGo, unused, refused);
+    if (refused)
+      fail("commit in the first pclk cycle after presetn was refused");
+    wait_pending_clear(cycle + 600, cleared);
+    repeat (4) @(posedge pclk);
+    apb_expect(AddrStatus, StatusArmed | StatusRunning | StatusPending, 32'h0);
+  endtask
+
+  // rst_dsp_n alone at its minimum length, released at a set phase of the
+  // clk_dsp cycle, with play_start high at the first edge after release
+  task automatic dsp_release_at(input real phase);
+    real release_at;
+
+    clear_of_edges();
+    rst_dsp_n = 1'b0;
+    #(dsp_reset_ns);
+    release_at = next_dsp_edge - dsp_period_ns + phase * dsp_period_ns;
+    while (release_at <= $realtime)
+      release_at += dsp_period_ns;
+    #(release_at - $realtime);
+    clear_of_edges();
+    play_start = 1'b1;
+    rst_dsp_n  = 1'b1;
+    @(posedge clk_dsp);
+    #(DriveDelayNs);
+    play_start = 1'b0;
+  endtask
+
+  // Words offered from inside the reset are held over its end and must all
+  // be played, as from a clean start.
+  task automatic check_words_after_dsp_release();
+    real         phases[] = '{0.15, 0.5, 0.85};
+    logic [28:0] reference0[$];
+    logic [28:0] reference1[$];
+    logic [28:0] port0[$];
+    logic [28:0] port1[$];
+
+    prepare_trial(1'b0);
+    playback(reference0, reference1);
+    if (count_valid(reference0) == 0)
+      fail("reference playback for the words after rst_dsp_n has no valid samples");
+
+    foreach (phases[k]) begin
+      string label = $sformatf("rst_dsp_n released %0.2f into a cycle", phases[k]);
+
+      clean_start();
+      stage_config(1'b0);
+      commit_wait();
+      next_drive();
+      fork
+        dsp_release_at(phases[k]);
+        // Band 2 first, since configuration A plays it on port 0
+        begin
+          wait_cycles(8);
+          queue_words(0, PrefillWords, cycle, 0, 2);
+        end
+      join
+      if (!s_axis_tvalid)
+        fail($sformatf("%s: no word offered at the first edge after release", label));
+
+      record_outputs(cycle + 1, 200, port0, port1);
+      if (count_valid(port0) != 0 || count_valid(port1) != 0)
+        fail($sformatf("%s: play_start at the first edge after release started playback", label));
+      wait_stream_idle(400);
+      wait_dsp_ready();
+      apb_expect(AddrStatus, StatusArmed | StatusRunning, 32'h0);
+
+      commit_wait();
+      playback(port0, port1);
+      check_start(label, port0, 0);
+      check_start(label, port1, 1);
+      if (count_differences(port0, reference0) != 0 || count_differences(port1, reference1) != 0) begin
+        fail($sformatf("%s: playback of the held words differs in %0d and %0d cycles", label,
+                       count_differences(port0, reference0), count_differences(port1, reference1)));
+        show_differences("dac0", port0, reference0);
+        show_differences("dac1", port1, reference1);
+      end
+    end
+  endtask
+
   task automatic run_sequences(string name);
     case (name)
       "r7_commit_resets": begin
@@ -1366,6 +1607,10 @@ module tb_weyburn_rcx;
       end
       "r8_resets": begin
         check_resets_in_traffic();
+      end
+      "reset_edges": begin
+        check_apb_after_presetn();
+        check_words_after_dsp_release();
       end
       default: ;
     endcase

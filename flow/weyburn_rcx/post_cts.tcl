@@ -168,6 +168,33 @@ foreach gate $dac_gates {
 }
 puts [format "weyburn_rcx DAC branch: %.0f um, %d buffers" [expr {$length / $dbu}] $stages]
 
+# Each gate's 29 registers span 60 um of the east edge. Driven from the
+# gate at the channel, their clock slew reached 75 ps at TT against the
+# 60 ps limit, so a buffer at the registers' centroid drives them.
+foreach gate $dac_gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set loads {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      lassign [pin_xy $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  set count [llength $loads]
+  set name  [lindex [split [$gate getName] /] 0]
+  set inst  [add_clock_buffer "clkleaf_$name" [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect [[$inst findITerm Y] getNet]
+  }
+  [$inst findITerm A] connect $gated
+  puts [format "weyburn_rcx %s: %d registers on a buffer at their centroid" [$gate getName] $count]
+}
+
 # ----------------------------------------------------------------------------
 # Timing of the tree
 # ----------------------------------------------------------------------------

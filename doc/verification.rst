@@ -1,0 +1,355 @@
+.. ============================================================================
+.. verification.rst  Testbench checks, reset cover and results
+.. ============================================================================
+
+========================
+Weyburn-RCX Verification
+========================
+
+1. Testbench
+============
+
+The top-level testbench ``tb_weyburn_rcx`` drives the ports of weyburn_rcx
+from the case files in ``tests/cases`` and compares both DAC ports in every
+cycle with the samples that the reference model predicts. Where a check needs
+timing finer than a clk_dsp cycle, or a reference recorded in the same run, a
+case adds sequences of the bench's own after its case file. The bench reads
+and drives the ports only, so the same runs serve on the netlists.
+
+Besides the sample comparison, the checks below hold in every cycle of every
+run.
+
+=====================  ========================================================
+Check                  Rule
+=====================  ========================================================
+rcx_stream_monitor     ``s_axis_tready`` is low and no word is transferred
+                       while ``rst_dsp_n`` is low. ``fifo_below_half`` is all
+                       high from the fourth cycle after ``rst_dsp_n`` falls.
+                       ``s_axis_tready`` is high within 8 cycles of release.
+rcx_dac_monitor        ``dacN_valid``, ``dacN_i`` and ``dacN_q`` are zero from
+                       the fourth cycle after ``rst_dsp_n`` falls, and the
+                       samples are zero while ``dacN_valid`` is low.
+rcx_apb_monitor        ``apb_pready`` is low while ``presetn`` is low, and an
+                       access waits at most 5 pclk edges after release.
+                       No write to the staged set or to COMMIT is accepted
+                       while a commit is pending, and PENDING reads 1 only
+                       then.
+overflow_check         The words accepted for a band since the last reset or
+                       flush, less one word per 64 cycles since the first
+                       ``play_start``, never exceed 260 (258 in the band and
+                       2 in the skid buffer).
+flag_check             ``fifo_below_half`` agrees with the words accepted
+                       before the first ``play_start``.
+=====================  ========================================================
+
+A commit counts as pending in the APB monitor from the write with GO that
+completes without ``apb_pslverr`` until a read shows PENDING clear, until
+``presetn``, or until a ``rst_dsp_n`` of at least its minimum length ends, by
+which time the specification has it cancelled. The overflow bound is a lower
+bound on what the block holds, because a band plays at most one word per
+64 cycles and a late word that is discarded replaces a word slot that was
+counted as played. Words accepted while a FLUSH commit is outstanding are not
+counted, since the flush may drop them.
+
+2. Runs
+=======
+
+Every result in this document comes from one of the runs below.
+
+=====  ====================================================================
+Run    Content
+=====  ====================================================================
+V1     ``signoff run signoff/weyburn_rcx.toml --only lock,design,bench``
+       on the checkout, out folder ``build/verif/final``. Eleven bench
+       runs, each ending in BENCH PASS, and SIGNOFF PARTIAL with lock,
+       design and bench passed.
+V2     The same command with coverage and mutants added, as CI runs it,
+       on a copy of the checkout whose bench list also holds
+       ``+test=reset_edges +ignore_flags``, out folder
+       ``build/verif/listed_ci``. Twelve bench runs, each ending in
+       BENCH PASS, coverage of all 1,011 lines and 266 branches, and 29 of
+       30 mutants and 19 of 20 in control logic caught.
+V3     The bench of V1, built alike, on reset_edges from random starts
+       of the RTL (``+verilator+rand+reset+2`` with seeds 1 to 8) and
+       from all ones (``+verilator+rand+reset+1`` with seeds 1 and 2).
+V4     Copies of the checkout with one fault each, section 7.
+V5     A copy of the bench with a probe on the commit handshake inside the
+       design, run on r7_commit_resets with the sweep before and after
+       the change of section 4.
+=====  ====================================================================
+
+r7_commit_resets now runs about 1.54 million clk_dsp cycles, against
+0.44 million before the sweep of section 4 was extended, and took 12.3 s of
+the 13.7 s of simulation in V1. reset_edges runs about 14,600 cycles, of
+which 7,022 come from its case file.
+
+3. Resets
+=========
+
+The reset behaviour follows the Weyburn-RCX Replay Crossbar Datasheet,
+section 11.3, and the Weyburn-RCX Interface, sections 3, 4.2 and 4.5. The
+minimum lengths are 4 pclk plus 8 clk_dsp cycles for ``rst_dsp_n`` and
+6 pclk cycles for ``presetn``. The case file of reset_edges gives them as 51
+and 64 clk_dsp cycles (47.99 ns and 60.22 ns), and the bench's own sequences
+hold the resets for exactly 47.53 ns and 60 ns.
+
+Each reset requirement and the case that shows it are listed below.
+
+=====================================  ========================================  ======
+Requirement                            Shown by                                  Result
+=====================================  ========================================  ======
+Each reset alone in mid-traffic        r8_resets. Its case file asserts          V1
+                                       ``presetn`` alone for 96 cycles in        pass
+                                       playback (outputs unchanged, staged set
+                                       back to reset values), ``rst_dsp_n``
+                                       alone for 64 cycles between two stream
+                                       words (outputs and status reset, kept
+                                       staged set played again), and both for
+                                       128 cycles. Its own sequence applies
+                                       each reset at its minimum length 200 ps
+                                       before an edge that would complete an
+                                       APB read or take a stream word, and
+                                       compares the playback with a reference.
+                                       reset_edges repeats each reset alone in
+                                       playback at its minimum length.
+APB access in the first pclk cycle     reset_edges. A write whose setup meets    V1, V2
+after ``presetn``                      the first pclk edge after release, and    pass
+                                       one that starts after it, at five
+                                       release phases, a write held over
+                                       ``presetn``, and a commit as the first
+                                       access. Each waits, completes without
+                                       ``apb_pslverr`` and takes effect.
+APB access in the first pclk cycle     r7_commit_resets and r8_resets. A         V1
+after ``rst_dsp_n``                    commit is refused while DSP_RESET reads   pass
+                                       1 and applies otherwise.
+Stream word in the first clk_dsp       reset_edges. Words offered from inside    V1, V2
+cycle after ``rst_dsp_n``              the reset are held over its end, after    pass
+                                       power-up, ``rst_dsp_n`` alone and both
+                                       resets, and at three release phases.
+                                       They are taken once ``s_axis_tready``
+                                       rises and played sample for sample.
+``play_start`` in the first cycle      reset_edges. After ``rst_dsp_n`` it is    V1, V2
+after each reset                       ignored (ARM clear, RUNNING 0, no valid   pass
+                                       sample). After ``presetn`` alone, armed
+                                       and stopped, it starts playback with the
+                                       first sample at L = 60.
+Minimum length, together, from a       reset_edges from power-up, both resets    V3
+random start                           asserted together and each released       pass
+                                       at its own minimum, from 8 random and
+                                       2 all-ones starts of the RTL.
+Minimum length, alone                  reset_edges in playback, and every trial  V1, V2
+                                       of r7_commit_resets and r8_resets.        pass
+Minimum length in each cycle of the    r7_commit_resets, section 4.              V1
+commit handshake                                                                 pass
+No transfer while the logic behind     rcx_stream_monitor and rcx_apb_monitor    V1, V2
+the port is in reset                   in every run, and the first-cycle         pass
+                                       accesses above, which show that a
+                                       transfer taken as the reset pipeline
+                                       releases is not lost.
+=====================================  ========================================  ======
+
+4. Commit handshake sweep
+=========================
+
+A commit passes through the phases of the Weyburn-RCX Interface,
+section 4.2. Each trial of the sweep in r7_commit_resets writes COMMIT with
+GO and asserts ``rst_dsp_n``, ``presetn`` or both at their minimum lengths
+at a set offset from 1 ns after the edge that completes the write. It checks
+that APB does not hang, that the staged set is kept or reset as the reset
+demands, and that the next playback is exactly one of the configurations
+that the outcome table allows and never a mix.
+
+The offsets are listed below. In a trial with frame shift n, the clean start
+before the commit releases ``rst_dsp_n`` n clk_dsp cycles late, which moves
+the frame count against pclk and so the wait for the boundary.
+
+=====================  ==========================================  ===========
+Resets                 Offsets in ns                               Frame shift
+=====================  ==========================================  ===========
+``rst_dsp_n``, both    -19.5 to 90 in steps of 0.83, then to 130   0
+                       in steps of 2.9
+``rst_dsp_n``, both    -19.5 to 90 in steps of 0.83                5
+``presetn``            -19.5 to -2.1 in steps of 2.9, 0 to 40 in   0
+                       steps of 0.83, then to 130 in steps of 2.9
+all three              0.42 to 60 in steps of 0.83                 5
+=====================  ==========================================  ===========
+
+A negative offset falls in the write itself. ``presetn`` then holds the
+write over the reset, and it completes afterwards as a new commit of the
+reset staged set. The probe of run V5 counted, for each phase, the cycles
+from the start of the phase in which a reset was asserted. Phase 1 is the
+write, and the table counts phases 2 to 5 in clk_dsp cycles for a reset that
+reaches clk_dsp and in pclk cycles for ``presetn`` alone. The longest phases
+seen were 2, 20, 35 and 30 clk_dsp cycles.
+
+The cycles hit before and after the change are listed below.
+
+===================  ==========  ==============  =============
+Reset                Cycles      Before          After
+===================  ==========  ==============  =============
+``rst_dsp_n`` alone  87          49              85
+both                 87          51              87
+``presetn`` alone    10          8               9
+===================  ==========  ==============  =============
+
+Three cycles stay unhit. For ``rst_dsp_n`` alone these are the last cycle of
+the longest wait for the boundary (phase 3, cycle 19) and the last cycle of
+the longest acknowledge phase (phase 4, cycle 34). For ``presetn`` alone it
+is the fourth pclk cycle of phase 4, which only the longest acknowledge phase
+has. Each needs one alignment of the frame count and pclk that no trial met,
+and each neighbouring cycle is hit.
+
+5. Assertions
+=============
+
+The Design Verification lecture notes, section Assertions, name FIFO
+no-overflow and one-hot selects as the usual assertions. They are listed
+below with where they stand.
+
+=====================  ===================  =====================================  ======
+Assertion              Place                Fires on                               Result
+=====================  ===================  =====================================  ======
+no_overflow            rcx_band_fifo (RTL)  write at 256 words, fault never_full   V1
+                                                                                   pass
+buffer_room            rcx_band_fifo (RTL)  store into a full read buffer, fault   V1
+                                            buffer_over                            pass
+skid_no_overrun        rcx_stream_in (RTL)  push into a full skid buffer, fault    V1
+                                            skid_overrun                           pass
+onehot_select          rcx_xbar (RTL)       two bits in a slot's band select,      V1
+                                            fault two_hot                          pass
+overflow_check         testbench            261 words held for band 0, fault       V1
+                                            never_full                             pass
+=====================  ===================  =====================================  ======
+
+The RTL assertions run in every bench run at RTL, and a failure stops the
+run. The FIFO bound stands in the testbench as well, on the ports. The
+one-hot select stands only in the RTL, because the select is not visible at
+the ports and the bench may not reach inside the design. Its effect is
+covered at the ports by the sample comparison, which fault two_hot also
+fails.
+
+6. Timing exceptions
+====================
+
+No SDC of either level has a multicycle path, or a false path or maximum
+delay inside one clock, and those of rcx_port have no exception at all.
+Every exception of the top runs between pclk and clk_dsp or from an
+asynchronous reset pin, and each is listed below with its reason and what
+shows that it holds.
+
+===  ==================================  ==========================  ================================
+No.  Exception (modes)                   Reason                      Proof or assertion
+===  ==================================  ==========================  ================================
+1    ``set_max_delay 941`` from          asynchronous assertion      reset crossings in the sign-off
+     ``rst_dsp_n`` and ``presetn``       into rcx_reset_sync and     configuration (signoff
+     (func)                              the ready gating, release   crossings, not run here). In
+                                         synchronized                the bench, resets at phases
+                                                                     finer than a cycle, with the
+                                                                     stream and APB monitors
+2    ``set_false_path -hold`` from the   as 1                        as 1
+     same pins (func)
+3    ``set_max_delay 941`` from pclk     commit request into its     synchronizer crossing (signoff
+     registers to clk_dsp first stages   two-stage synchronizer      crossings, not run here). In
+     (func, shift)                                                   the bench, section 4
+4    ``set_false_path -hold`` on the     as 3                        as 3
+     same paths (func, shift)
+5    ``set_max_delay 941`` from          acknowledge and status      synchronizer crossings (not run
+     clk_dsp registers to pclk first     bits, one synchronizer      here). In the bench, STATUS
+     stages (func, shift)                each                        reads checked against the
+                                                                     model's lag
+6    ``set_false_path -hold`` on the     as 5                        as 5
+     same paths (func, shift)
+7    ``set_max_delay 941`` from the      staged set held while the   qualified crossing (not run
+     staged registers to the shadow      request is up, captured     here), which does not judge
+     registers (func, shift)             two or more edges after     stability. In the bench,
+                                         the request reaches its     rcx_apb_monitor (no staged
+                                         first stage                 write while pending) and the
+                                                                     ``presetn`` trials of section 4
+8    ``set_false_path -hold`` on the     as 7                        as 7
+     same paths (func, shift)
+===  ==================================  ==========================  ================================
+
+The staged set is not held while ``presetn`` returns it to reset values,
+which can happen while the request is up. The four steady cycles that the
+shadow waits before it applies cover that case, and the ``presetn`` trials of
+section 4 show that no mix of old and reset fields is ever played.
+
+7. Checks seen to fail
+======================
+
+Each new or tightened check was run once on a copy of the checkout with one
+fault, as listed below. Run V4 holds these runs.
+
+======================  ==========================================  ==========================================
+Fault                   Edit in the copy                            Check that failed
+======================  ==========================================  ==========================================
+dac_late                DAC port 0 register cleared two cycles      rcx_dac_monitor and the 4-cycle windows
+                        late                                        of reset_edges, also r8_resets. The
+                                                                    bench before this change passed it.
+flags_late              flag register cleared two cycles late       rcx_stream_monitor in
+                                                                    fifo_full_underflow
+staged_while_pending    staged writes accepted while pending        rcx_apb_monitor in r7_commit_resets
+pending_in_dsp_reset    STATUS.PENDING reads 1 during a clk_dsp     rcx_apb_monitor in r7_commit_resets
+                        reset
+never_full              band FIFO never full                        overflow_check and no_overflow in
+                                                                    fifo_full_underflow
+two_hot                 a second bit in each band select            onehot_select and the sample
+                                                                    comparison in collisions
+pready_early            ``apb_pready`` rises with the               first-access checks of reset_edges
+                        synchronizer, before the reset pipeline     (write lost), also r7 and r8
+tready_early            ``s_axis_tready`` rises before the reset    reset_edges, its case file and the held
+                        pipeline releases                           words of its own sequence
+arm_kept                ARM survives ``rst_dsp_n``                  STATUS reads of reset_edges
+no_reset_before_play    the bench's own ``rst_dsp_n`` left out      ``play_start`` and held-word checks of
+                                                                    reset_edges
+wrong_expected          one expected sample of reset_edges          the sample comparison of reset_edges
+                        changed
+======================  ==========================================  ==========================================
+
+8. Design review findings
+=========================
+
+The findings R1 to R17 of the Weyburn-RCX Design Review are listed below
+with the case or run that shows each, and the result of the runs of
+section 2. The later findings concern the layout and are not covered here.
+
+=====  ==========================================  ======================================
+Id     Shown by                                    Result
+=====  ==========================================  ======================================
+R1     r1_channels                                 V1 pass
+R2     gatesim and the four-state run              not run here. reset_edges from random
+                                                   and all-ones RTL starts passes (V3)
+R3     r3_restart                                  V1 pass
+R4     r4_r6_port_enable                           V1 pass
+R5     workload, over two laps of every FIFO       V1 pass
+R6     r4_r6_port_enable                           V1 pass
+R7     r7_commit_resets (section 4), reset_edges,  V1 and V2 pass
+       rcx_apb_monitor
+R8     r8_resets, reset_edges, rcx_stream_monitor  V1 and V2 pass
+       and rcx_apb_monitor
+R9     flat timing script                          not run here
+R10    signoff ir at both levels                   not run here
+R11    synthesis and placement of both levels      not run here
+R12    scan flush script                           not run here
+R13    floorplan check                             not run here
+R14    r4_r6_port_enable                           V1 pass
+R15    fifo_full_underflow                         V1 pass
+R16    flush                                       V1 pass
+R17    r7_commit_resets, and STA of the reset      bench V1 pass. STA not run here
+       pipeline
+=====  ==========================================  ======================================
+
+9. Not shown
+============
+
+The items below were not shown by the runs of this document.
+
+* Gate-level runs from random and all-ones starts (signoff gatesim), and
+  signoff crossings and exceptions. They need the routed netlist, which the
+  build tree did not hold while these runs were made.
+* A reset alone at its minimum length from a random start. The bench asserts
+  both resets at power-up, and while one domain still holds random state the
+  specification defines no outcome for the other.
+* Three cycles of the commit handshake, section 4.
+* A one-hot check of the band selects at the ports, section 5.
+* The layout findings R2 and R9 to R13, and the STA of R17.

@@ -85,21 +85,29 @@ R20    Figures in the specification and the flow settings     low       Correcte
 ========================
 
 The layout-dependent findings were checked on the routed databases of runs
-P05 (partition) and T08 (top). Their results are listed below.
+P07 (partition) and T12 (top). Their results are listed below.
 
 =====  =========================================================================
 Id     Result
 =====  =========================================================================
-R2     gatesim passes 22 of 22 items at both levels from random and all-ones
-       starts, and the four-state run has no unknown control output.
-R9     Flat, the latest register of both levels arrives 338.7 ps after the
-       clock pin at SS and the skew is 55.1 ps (216.1 ps and 36.4 ps at FF).
-R10    IR drop is 0.41% and 0.42% in the partition, and 0.58% and 1.16% at
-       the top with the bump sources, each within its share.
-R11    The routed partition holds 4,751 um2 of cells, 56% of its core, and
-       signs off.
+R2     gatesim passes at both levels from random and all-ones starts, and the
+       four-state run has no unknown control output.
+R9     Flat, the latest register of both levels arrives 262.5 ps after the
+       clock pin at SS and the skew is 59.9 ps (191.2 ps and 56.2 ps at FF).
+R10    IR drop is 0.46% and 0.41% in the partition, and 0.54% and 0.86% at the top
+       with the bump sources, each within its share.
+R11    The partition starts at 56.9% after scan, above the plan's 55%, since
+       the 54% outline leaves no more room. Hold repair adds 642 buffers
+       (46.8 um2) instead of 3,608, the routed partition holds 4,536 um2 of
+       cells, 57.9% of its core, and it signs off.
 R12    The scan flush passes on all nine chains of the routed netlists
        (1,401 to 1,623 flops on clk_dsp, 409 on pclk).
-R13    The floorplan check computes 48.2% against the specification's 54%,
-       which stays open in the pending list.
+R13    The floorplan check computes 53.8% on the cells of both levels as they
+       enter placement, and fails on the outline of the first full pass.
+R18    Flat hold at FF is +7.0 ps in both modes on T12, and +10.4 ps in the
+       partition's own run (P07), so no miss reached an ECO. The margin
+       stays under watch, since P06's worst shift was 15.4 ps.
+R19    The top needed no root delay buffer in T11 and T12, and the lead read
+       27.8 ps flat at SS (top mean 217.6 ps, partitions 245.4 ps), with a
+       skew of 59.9 ps.
 =====  =========================================================================

@@ -18,13 +18,17 @@ the layout is collected in section 10, so that a new floorplan changes them
 in one place.
 
 The views are built by ``make handoff`` into ``build/handoff/`` from the
-routed top that ``make layout`` leaves in ``build/weyburn_rcx``. Each timing
-view is written in a session that holds its own corner only, from the
-functional SDC without its boundary driver, with the top's extracted
-parasitics and its built clock tree. The LEF is an abstract of the routed top
-with every used layer blocked. The GDS holds both partitions merged. The
-views are build outputs and are never committed, and they carry the figures
-of the database they were built from (section 11).
+routed databases that ``make layout`` leaves in ``build/``. Each timing view
+is written in a session that holds its own corner only, from the functional
+SDC without its boundary driver, with the extracted parasitics and the built
+clock tree of both levels. The LEF is an abstract of the routed top with
+every used layer blocked. The GDS holds both partitions merged. The SDC of
+each mode is written from the routed database with every clock arrival
+resolved at SS, so it needs none of the project's Tcl. The text views that
+integration reads (LEF, both Liberty views and both SDCs) are committed in
+``views/``, and the whole sign-off run of the top compares them with the
+views that ``make handoff`` writes again. The netlist is 8.6 MB and is not
+committed.
 
 The hand-off views are listed below.
 
@@ -35,17 +39,21 @@ weyburn_rcx.gds             layout, with both partitions merged
 weyburn_rcx.lef             abstract with outline, signal pins and supply pins
 weyburn_rcx_slow.lib        timing model at SS (0.63 V, 100 C)
 weyburn_rcx_fast.lib        timing model at FF
-weyburn_rcx.v               routed netlist of the top level
+weyburn_rcx.v               routed netlist of both levels
 weyburn_rcx.spef            extracted parasitics of the top level
+rcx_port.spef               extracted parasitics of the partition
 weyburn_rcx.func.sdc        block constraints, mode func
 weyburn_rcx.shift.sdc       block constraints, mode shift
 ==========================  ==================================================
 
-The netlist and SPEF cover the top level, in which each partition is an
-instance of its own view. The PDK provides fakeram_256x64 as LEF and Liberty
-only, so the GDS references the SRAM cell without its layout. Its Liberty is
-typical only and stands in at both corners, so every timing figure through
-an SRAM is an estimate.
+The PDK provides fakeram_256x64 as LEF and Liberty only, so the GDS
+references the SRAM cell without its layout. Its Liberty is typical only and
+stands in at both corners, so every timing figure through an SRAM is an
+estimate. The Liberty views carry no OCV derate and no uncertainty, and each
+output arc holds one delay, the late one, so the earliest arrival at an
+output lies up to 110 ps (SS) and 63 ps (FF) before what the view gives
+(``s_axis_tready``). A hold check at the receiving logic must use flat
+timing or allow for that difference (section 11).
 
 2. Pins
 =======
@@ -281,43 +289,42 @@ alignment, and playback must be stopped and flushed.
 
 The figures below depend on the floorplan and the routed database. Each names
 the run that made it, and the pin and bump figures are derived in the
-paragraphs after the table from the die of run T02 and the committed pin and
-bump scripts. Every other section refers to this one.
+paragraphs after the table from the committed pin and bump scripts. Every
+other section refers to this one.
 
 =========================================  ==============================  ======
 Figure                                     Value                           Source
 =========================================  ==============================  ======
-Die outline                                259.20 x 129.60 um (2:1)        T02
-Core, 1.08 um margin on each side          257.04 x 127.44 um              T02
-Flat starting utilization                  48.2%                           T02
-Partition outline (u_port0, u_port1)       146.07 x 61.02 um               T02
+Die outline                                252.18 x 126.09 um (2:1)        T12
+Core, 1.08 um margin on each side          250.02 x 123.93 um              T12
+Flat starting utilization                  53.8%                           T12
+Partition outline (u_port0, u_port1)       139.05 x 59.40 um               P07
 ``clk_dsp`` pin, south edge, M5            x = 5.004 um                    10.1
 ``rst_dsp_n`` pin, south edge, M5          x = 5.484 um                    10.1
 Other south pins                           x = 5.964 to 101.224 um         10.1
-DAC port 0 pins, east edge                 y = 64.80 to 129.60 um          10.1
-DAC port 1 pins, east edge                 y = 0 to 64.80 um               10.1
-clk_dsp insertion, SS, mean and latest     305.5 ps, 338.7 ps              T08
-clk_dsp insertion, FF, mean and latest     197.4 ps, 216.1 ps              T08
-clk_dsp skew, SS and FF                    55.1 ps, 36.4 ps                T08
-Clean-build latest insertion, SS and FF    366.7 ps, 240.7 ps              T09
-Partition mean insertion from its pin, SS  150 ps                          P04
-Bump pitch for each rail, pad size         36 um, 16 um                    T08
+DAC port 0 pins, east edge                 y = 63.045 to 126.09 um         10.1
+DAC port 1 pins, east edge                 y = 0 to 63.045 um              10.1
+clk_dsp insertion, SS, mean and latest     237.7 ps, 262.5 ps              T12
+clk_dsp insertion, FF, mean and latest     167.3 ps, 191.2 ps              T12
+clk_dsp skew, SS and FF                    59.9 ps, 56.2 ps                T12
+Partition mean insertion from its pin, SS  101.7 ps                        P07
+Bump pitch for each rail, pad size         36 um, 16 um                    T12
 Bumps over the die                         28 VDD, 18 VSS                  10.2
-M8 and M9 strap pitch for each net         9 um                            T08
-Static IR drop, top, VDD and VSS           0.58%, 1.16%                    T08
-Static IR drop, partition, VDD and VSS     0.41%, 0.42%                    P05
-Standard-cell power at TT, sustained       41.57 mW                        T08
-Standard-cell power at TT, idle, partial   1.78 mW, 19.71 mW               T08
-SRAM power at TT (estimate)                23.91 mW                        T08
-Scan chain lengths, chains 0 to 5          1,401 to 1,402 flops            T08
-Scan chain lengths, chains 6, 7 and 8      1,622, 1,623 and 409 flops      T08
+M8 and M9 strap pitch for each net         9 um                            T12
+Static IR drop, top, VDD and VSS           0.54%, 0.86%                    T12
+Static IR drop, partition, VDD and VSS     0.46%, 0.41%                    P07
+Standard-cell power at TT, sustained       40.88 mW                        T12
+Standard-cell power at TT, idle, partial   1.81 mW, 19.43 mW               T12
+SRAM power at TT (estimate)                8 x 0.8 mW                      T12
+Scan chain lengths, chains 0 to 5          1,401 to 1,402 flops            T12
+Scan chain lengths, chains 6, 7 and 8      1,622, 1,623 and 409 flops      T12
 =========================================  ==============================  ======
 
 Insertion is measured from the clk_dsp pin over the registers of both levels.
 The power figures come from the routed netlists and parasitics, with the
-activity of the sustained, idle and partial workloads. The SRAM figure rests on
-the typical-only SRAM model, which does not follow the chip enable, so it is
-the same in every workload.
+activity of the sustained, idle and partial workloads. The SRAM figure rests
+on the typical-only SRAM model and counts each SRAM at 0.8 mW, as the
+requirements take it for the IR drop.
 
 10.1 Pin coordinates
 --------------------
@@ -340,20 +347,20 @@ The IR-drop analysis puts 16 um pads on a 36 um square grid for each rail,
 centred on the die and each at least half a pad inside its edges, with the
 VSS grid offset by half a pitch in both directions. The pitch is four M9
 strap pitches, so every pad covers a strap of its own net. On the die of
-T02 that gives 7 x 4 VDD and 6 x 3 VSS bumps.
+T12 that gives 7 x 4 VDD and 6 x 3 VSS bumps.
 
 11. Known limits
 ================
 
 The limits below stand at this checkout.
 
-* The top is not yet signed off from a clean build. Run T08 gives SIGNOFF PASS
-  on a placement made from earlier partition views. A clean ``make layout``
-  (T09) places the top again and misses the insertion limit at SS and hold at
-  FF on two endpoints. A clean build of this checkout gives the T09 database,
-  and views made from it carry its timing.
-* The flat starting utilization is below the 54% of the requirements, with
-  the partitions sized at 55% after scan.
+* The figures of section 10 come from runs P07 and T12 in the working build.
+  A clean ``make signoff`` of the same flow is the last step of the closure,
+  and the README gives its state.
+* ``scripts/check_views.sh`` fails on 129 of 466 port figures at SS, because
+  each output arc of a Liberty view holds its late delay only (section 1).
+* Each partition starts at 56.9% after scan, above the plan's 55%, because
+  the 54% outline leaves no more room once every top strip is at its minimum.
 * The block is about 73,450 cells after synthesis (T01, P02) against a
   planned 51,000, at TAPS = 3.
 * The SRAM model is typical only, so every timing and power figure through an

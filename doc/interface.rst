@@ -241,9 +241,10 @@ Write with GO as DSP_RESET rises               With DSP_RESET clear in the
                                                setup cycle, the write
                                                completes without error, loads
                                                TIMED and FLUSH and sets
-                                               PENDING. The commit is
-                                               cancelled at the next pclk edge
-                                               and nothing is applied.
+                                               PENDING for one to three pclk
+                                               cycles, until the clk_dsp reset
+                                               cancels the commit. Nothing is
+                                               applied.
 Commit reaching clk_dsp near a boundary        Applied at the first boundary
                                                after four cycles of steady
                                                request since the capture.
@@ -363,11 +364,10 @@ Word accepted under 48 cycles before due       Played in its word slot or
 Stream write and playback of one band          Both proceed, because the SRAM
                                                takes writes on even and reads
                                                on odd cycles.
-Word accepted around a flush                   Dropped if accepted before the
-                                               cycle of the flush and kept if
-                                               accepted after it. A word
-                                               accepted in that cycle may be
-                                               kept or dropped. The DMA stops
+Word accepted around a flush                   Dropped if accepted before or
+                                               in the cycle of the flush and
+                                               kept if accepted after it.
+                                               The DMA stops
                                                before the FLUSH commit is
                                                written and resumes once
                                                PENDING clears.
@@ -427,7 +427,7 @@ Stream word as ``rst_dsp_n`` ends              Not accepted. ``s_axis_tready``
                                                rises at the fifth clk_dsp edge
                                                after ``rst_dsp_n`` rises, or
                                                the sixth when the release
-                                               meets the recovery time of the
+                                               misses the recovery time of the
                                                synchronizer, and within 8
                                                cycles in every case. The word
                                                is taken at the first edge
@@ -448,7 +448,7 @@ APB access as ``presetn`` ends                 Waits with ``apb_pready`` low.
                                                ``apb_pready`` rises at the
                                                fifth pclk edge after
                                                ``presetn`` rises, or the sixth
-                                               when the release meets the
+                                               when the release misses the
                                                recovery time of the
                                                synchronizer. The access
                                                completes at the next edge with

@@ -18,12 +18,11 @@ slot, a disabled port and a stopped playback stop their clocks at their
 clock gates, so the idle and partial workloads draw a fraction of the
 sustained power.
 
-The figures in this document come from the routed databases of run T08
-(weyburn_rcx) and run P05 (rcx_port), and every table names its run. They
+The figures in this document come from the routed databases of run T12
+(weyburn_rcx) and run P07 (rcx_port), and every table names its run. They
 are written by ``make power_report`` (``scripts/power_report.sh``), whose
-output is kept in ``runs/t08_power_report.txt``. The databases of a new
-floorplan replace them, and the figures must then be written again (section
-8).
+output is kept in ``runs/t12_power_report.txt``. New databases replace them,
+and the figures must then be written again (section 8).
 
 2. Measurement
 ==============
@@ -55,41 +54,43 @@ them is an estimate.
 3. Standard-cell power
 ======================
 
-The standard-cell power of each level at TT is given below in mW (runs T08
-and P05). The top level is the total less both partitions and the SRAMs.
+The standard-cell power of each level at TT is given below in mW (runs T12
+and P07). The top level is the total less both partitions and the SRAMs.
 
 ==========  ========  ========  =========  =======  ======
 Workload    Level     Internal  Switching  Leakage  Total
 ==========  ========  ========  =========  =======  ======
-sustained   top       1.58      1.10       0.06     2.74
-sustained   u_port0   12.90     6.36       0.09     19.36
-sustained   u_port1   12.97     6.40       0.09     19.47
-sustained   all       27.45     13.87      0.25     41.57
-idle        top       0.84      0.58       0.06     1.48
-idle        u_port0   0.00      0.00       0.15     0.15
-idle        u_port1   0.00      0.00       0.15     0.15
-idle        all       0.84      0.58       0.36     1.78
-partial     top       1.38      0.94       0.06     2.38
-partial     u_port0   11.45     5.59       0.10     17.14
-partial     u_port1   0.02      0.02       0.15     0.18
-partial     all       12.85     6.54       0.31     19.71
+sustained   top       1.52      0.95       0.10     2.56
+sustained   u_port0   12.80     6.21       0.10     19.11
+sustained   u_port1   12.86     6.25       0.10     19.21
+sustained   all       27.18     13.40      0.30     40.88
+idle        top       0.86      0.51       0.11     1.48
+idle        u_port0   0.00      0.00       0.16     0.16
+idle        u_port1   0.00      0.00       0.16     0.16
+idle        all       0.86      0.51       0.43     1.81
+partial     top       1.37      0.84       0.10     2.31
+partial     u_port0   11.36     5.46       0.11     16.93
+partial     u_port1   0.02      0.01       0.16     0.19
+partial     all       12.75     6.31       0.37     19.43
 ==========  ========  ========  =========  =======  ======
 
 In idle both partitions draw leakage only, because their clocks stop at the
 port gates. In partial the disabled port 1 draws 0.03 mW beyond its leakage.
+The SLVT clock trees raise the leakage from 0.25 to 0.30 mW in the
+sustained workload (T08 and P05 against T12 and P07).
 
 4. SRAMs and totals
 ===================
 
 With the SRAMs at 0.8 mW each the block draws the totals below (estimates,
-runs T08 and P05).
+runs T12 and P07).
 
 ==========  ==================  ==========  ==============
 Workload    Standard cells, mW  SRAMs, mW   Total, mW
 ==========  ==================  ==========  ==============
-sustained   41.57               6.40        47.97
-idle        1.78                6.40        8.18
-partial     19.71               6.40        26.11
+sustained   40.88               6.40        47.28
+idle        1.81                6.40        8.21
+partial     19.43               6.40        25.83
 ==========  ==================  ==========  ==============
 
 The SRAM Liberty itself gives 23.91 mW for the eight at TT in every
@@ -98,15 +99,15 @@ workload. That figure is not used here.
 5. Idle and partial power
 =========================
 
-The ratios to the sustained standard-cell power of 41.57 mW are given below.
+The ratios to the sustained standard-cell power of 40.88 mW are given below.
 The verdicts are those of ``scripts/power_ratio.sh``, which measures the
-same runs (T08 and P05).
+same runs (T12 and P07).
 
 ==========  ======  =====  =====  ======
 Workload    mW      Ratio  Limit  Result
 ==========  ======  =====  =====  ======
-idle        1.78    4.3%   15%    met
-partial     19.71   47.4%  55%    met
+idle        1.81    4.4%   15%    met
+partial     19.43   47.5%  55%    met
 ==========  ======  =====  =====  ======
 
 6. Static IR drop
@@ -115,8 +116,8 @@ partial     19.71   47.4%  55%    met
 The drop is read from signoff's own ir check of each level. Each check takes
 the currents of the same run's power check, on the sustained bench test
 (``test=workload``, mode func, corner TT, 0.70 V). The top is fed at the
-bumps of its ``[power]`` table, 280 points on VDD and 90 on VSS, and the
-partition over its own M7 pin shapes, 39 on VDD and 42 on VSS. The 2.5% per
+bumps of its ``[power]`` table, 280 points on VDD and 180 on VSS, and the
+partition over its own M7 pin shapes, 39 on each net. The 2.5% per
 rail is shared as 2.0% for the top and 0.5% for rcx_port, and the drops of
 the two levels add.
 
@@ -125,29 +126,29 @@ The drop of each level and rail is given below.
 ====  ===========  ===  =====  =====  =====  ========  ========
 Rail  Level        Run  mV     %      Share  Of share  Of 2.5%
 ====  ===========  ===  =====  =====  =====  ========  ========
-VDD   weyburn_rcx  T08  4.07   0.581  2.0%   29%       23%
-VDD   rcx_port     P05  2.89   0.413  0.5%   83%       17%
-VDD   both                     0.994  2.5%             40%
-VSS   weyburn_rcx  T08  8.12   1.160  2.0%   58%       46%
-VSS   rcx_port     P05  2.91   0.415  0.5%   83%       17%
-VSS   both                     1.575  2.5%             63%
+VDD   weyburn_rcx  T12  3.77   0.539  2.0%   27%       22%
+VDD   rcx_port     P07  3.20   0.457  0.5%   91%       18%
+VDD   both                     0.997  2.5%             40%
+VSS   weyburn_rcx  T12  6.03   0.862  2.0%   43%       34%
+VSS   rcx_port     P07  2.90   0.414  0.5%   83%       17%
+VSS   both                     1.276  2.5%             51%
 ====  ===========  ===  =====  =====  =====  ========  ========
 
 The rows for both levels add each level's worst drop, wherever it lies, so
 they bound the drop that any cell sees. A partition cell sees the top's drop
-at its partition plus the partition's own, which is smaller (runs T08 and
-P05).
+at its partition plus the partition's own, which is smaller (runs T12 and
+P07).
 
 ====  =========  ========================  =====================  =======  =====
 Rail  Partition  Top at the partition, mV  Partition's worst, mV  Sum, mV  Sum %
 ====  =========  ========================  =====================  =======  =====
-VDD   u_port0    1.53                      2.89                   4.42     0.632
-VDD   u_port1    1.58                      2.89                   4.47     0.639
-VSS   u_port0    3.23                      2.91                   6.14     0.878
-VSS   u_port1    2.27                      2.91                   5.18     0.740
+VDD   u_port0    1.22                      3.20                   4.42     0.631
+VDD   u_port1    2.75                      3.20                   5.95     0.850
+VSS   u_port0    0.97                      2.90                   3.87     0.553
+VSS   u_port1    1.23                      2.90                   4.13     0.590
 ====  =========  ========================  =====================  =======  =====
 
-The top's ir run carries 70.51 mW. Each partition counts with the 18.73 mW
+The top's ir run carries 69.88 mW. Each partition counts with the 18.50 mW
 of its own run, and the eight SRAMs with 30.31 mW, 3.79 mW each, because
 signoff adds the 0.8 mW of the limits to the SRAM Liberty's own figure. The
 SRAM currents are therefore above the specification's and rest on the
@@ -163,33 +164,34 @@ out. Locations are in um in each level's own coordinates.
 ====  ===========  ===  =====  ================================  ================
 Rail  Level        Run  mV     Instance                          Location
 ====  ===========  ===  =====  ================================  ================
-VDD   weyburn_rcx  T08  4.07   ``delaybuf_24_clk_dsp``           (64.31, 66.15)
-VDD   weyburn_rcx  T08  4.07   ``delaybuf_23_clk_dsp``           (64.26, 66.15)
-VDD   weyburn_rcx  T08  3.93   ``u_xbar/_1930_``                 (63.61, 66.15)
-VSS   weyburn_rcx  T08  8.12   ``u_band_fifo_0/u_sram/u_macro``  (12.68, 107.28)
-VSS   weyburn_rcx  T08  6.70   ``u_band_fifo_4/u_sram/u_macro``  (12.68, 43.54)
-VSS   weyburn_rcx  T08  6.50   ``clksram_u_band_fifo_0``         (22.73, 128.52)
-VDD   rcx_port     P05  2.89   ``clkbuf_4_8_0_clk_dsp_regs``     (100.82, 11.61)
-VDD   rcx_port     P05  2.76   ``clkbuf_leaf_99_clk_dsp_regs``   (100.39, 1.89)
-VDD   rcx_port     P05  2.73   ``u_polyphase/_12230_``           (101.28, 11.61)
-VSS   rcx_port     P05  2.91   ``clkbuf_4_8_0_clk_dsp_regs``     (100.82, 11.34)
-VSS   rcx_port     P05  2.74   ``u_polyphase/_12286_``           (100.58, 11.34)
-VSS   rcx_port     P05  2.73   ``clkbuf_leaf_19_clk_dsp_regs``   (75.44, 59.40)
+VDD   weyburn_rcx  T12  3.77   ``u_band_fifo_0/u_sram/u_macro``  (12.68, 104.16)
+VDD   weyburn_rcx  T12  3.68   ``u_band_fifo_1/u_sram/u_macro``  (44.41, 104.16)
+VDD   weyburn_rcx  T12  3.62   ``u_xbar/_2123_``                 (62.59, 64.53)
+VSS   weyburn_rcx  T12  6.03   ``u_band_fifo_0/u_sram/u_macro``  (12.68, 103.78)
+VSS   weyburn_rcx  T12  5.10   ``u_band_fifo_4/u_sram/u_macro``  (12.68, 41.81)
+VSS   weyburn_rcx  T12  4.33   ``u_band_fifo_1/u_sram/u_macro``  (44.41, 103.78)
+VDD   rcx_port     P07  3.20   ``clkbuf_4_13_0_clk_dsp_regs``    (97.15, 48.33)
+VDD   rcx_port     P07  3.20   ``clkbuf_4_12_0_clk_dsp_regs``    (96.17, 47.25)
+VDD   rcx_port     P07  3.04   ``clkload9``                      (96.71, 47.25)
+VSS   rcx_port     P07  2.90   ``clkbuf_4_12_0_clk_dsp_regs``    (96.17, 46.98)
+VSS   rcx_port     P07  2.89   ``clkbuf_4_13_0_clk_dsp_regs``    (97.15, 48.06)
+VSS   rcx_port     P07  2.88   ``clkbuf_leaf_46_clk_dsp_regs``   (112.91, 56.70)
 ====  ===========  ===  =====  ================================  ================
 
-The top's worst VSS drop is at the two western SRAMs, which sit farthest from
-the VSS bumps and carry the largest assumed current. The top's worst VDD
-drop is on clock delay buffers between the two SRAM rows.
+The top's worst drop on both rails is at the western SRAMs, which carry the
+largest assumed current. The partition's worst drop is on its clock
+buffers.
 
 8. Writing the figures again
 ============================
 
-``make power_report TOP_RUN=T08 PORT_RUN=P05`` writes every figure above into
+``make power_report TOP_RUN=T12 PORT_RUN=P07`` writes every figure above into
 ``build/power_report/power_report.txt``, with the run names given. It runs
 ``scripts/power_ratio.sh`` on the databases in ``build/`` in a tree of links
 of its own, and then reads the results of the last whole signoff run of
 each level. It took 9 minutes on 3 threads for T08 and P05, 7 of them to
-build the gate-level simulation. With ``--report-only`` it reads the last
+build the gate-level simulation, and 11 minutes for T12 and P07 on a loaded
+machine. With ``--report-only`` it reads the last
 measurement again in about a second.
 
 The report fails, without figures, when an input is missing or unreadable.

@@ -76,6 +76,12 @@ V4     Copies of the checkout with one fault each, section 7.
 V5     A copy of the bench with a probe on the commit handshake inside the
        design, run on r7_commit_resets with the sweep before and after
        the change of section 4.
+V6     The whole ``signoff run`` of the routed levels, P07 (rcx_port) and
+       T12 (weyburn_rcx), with the twelve bench cases: gatesim 24 of 24
+       items from random and all-ones starts at the top, crossings 6 of 6,
+       exceptions 3 of 3, and SIGNOFF PASS at both levels. With it, the
+       project's flat timing, scan flush, floorplan and four-state scripts
+       on the same databases.
 =====  ====================================================================
 
 r7_commit_resets now runs about 1.54 million clk_dsp cycles, against
@@ -249,18 +255,18 @@ No.  Exception (modes)                   Reason                      Proof or as
 2    ``set_false_path -hold`` from the   as 1                        as 1
      same pins (func)
 3    ``set_max_delay 941`` from pclk     commit request into its     synchronizer crossing (signoff
-     registers to clk_dsp first stages   two-stage synchronizer      crossings, not run here). In
+     registers to clk_dsp first stages   two-stage synchronizer      crossings, V6 pass). In
      (func, shift)                                                   the bench, section 4
 4    ``set_false_path -hold`` on the     as 3                        as 3
      same paths (func, shift)
-5    ``set_max_delay 941`` from          acknowledge and status      synchronizer crossings (not run
-     clk_dsp registers to pclk first     bits, one synchronizer      here). In the bench, STATUS
+5    ``set_max_delay 941`` from          acknowledge and status      synchronizer crossings (V6
+     clk_dsp registers to pclk first     bits, one synchronizer      pass). In the bench, STATUS
      stages (func, shift)                each                        reads checked against the
                                                                      model's lag
 6    ``set_false_path -hold`` on the     as 5                        as 5
      same paths (func, shift)
-7    ``set_max_delay 941`` from the      staged set held while the   qualified crossing (not run
-     staged registers to the shadow      request is up, captured     here), which does not judge
+7    ``set_max_delay 941`` from the      staged set held while the   qualified crossing (V6 pass),
+     staged registers to the shadow      request is up, captured     which does not judge
      registers (func, shift)             two or more edges after     stability. In the bench,
                                          the request reaches its     rcx_apb_monitor (no staged
                                          first stage                 write while pending) and the
@@ -311,14 +317,16 @@ wrong_expected          one expected sample of reset_edges          the sample c
 
 The findings R1 to R17 of the Weyburn-RCX Design Review are listed below
 with the case or run that shows each, and the result of the runs of
-section 2. The later findings concern the layout and are not covered here.
+section 2. The findings R18 to R20 concern the layout, and the design
+review gives their results.
 
 =====  ==========================================  ======================================
 Id     Shown by                                    Result
 =====  ==========================================  ======================================
 R1     r1_channels                                 V1 pass
-R2     gatesim and the four-state run              not run here. reset_edges from random
-                                                   and all-ones RTL starts passes (V3)
+R2     gatesim and the four-state run              V6 pass at both levels, four-state run
+                                                   pass. reset_edges from random and
+                                                   all-ones RTL starts passes (V3)
 R3     r3_restart                                  V1 pass
 R4     r4_r6_port_enable                           V1 pass
 R5     workload, over two laps of every FIFO       V1 pass
@@ -327,15 +335,17 @@ R7     r7_commit_resets (section 4), reset_edges,  V1 and V2 pass
        rcx_apb_monitor
 R8     r8_resets, reset_edges, rcx_stream_monitor  V1 and V2 pass
        and rcx_apb_monitor
-R9     flat timing script                          not run here
-R10    signoff ir at both levels                   not run here
-R11    synthesis and placement of both levels      not run here
-R12    scan flush script                           not run here
-R13    floorplan check                             not run here
+R9     flat timing script                          V6 pass, 262.5 ps at SS, skew 59.9 ps
+R10    signoff ir at both levels                   V6 pass, 0.46% in the partition and
+                                                   0.86% at the top (worst rails)
+R11    synthesis and placement of both levels      56.9% after scan (P07), signs off
+R12    scan flush script                           V6 pass on all nine chains
+R13    floorplan check                             V6 pass at 53.8%, fails on the outline
+                                                   of the first full pass
 R14    r4_r6_port_enable                           V1 pass
 R15    fifo_full_underflow                         V1 pass
 R16    flush                                       V1 pass
-R17    r7_commit_resets, and STA of the reset      bench V1 pass. STA not run here
+R17    r7_commit_resets, and STA of the reset      bench V1 pass, STA in V6 pass
        pipeline
 =====  ==========================================  ======================================
 
@@ -344,12 +354,8 @@ R17    r7_commit_resets, and STA of the reset      bench V1 pass. STA not run he
 
 The items below were not shown by the runs of this document.
 
-* Gate-level runs from random and all-ones starts (signoff gatesim), and
-  signoff crossings and exceptions. They need the routed netlist, which the
-  build tree did not hold while these runs were made.
 * A reset alone at its minimum length from a random start. The bench asserts
   both resets at power-up, and while one domain still holds random state the
   specification defines no outcome for the other.
 * Three cycles of the commit handshake, section 4.
 * A one-hot check of the band selects at the ports, section 5.
-* The layout findings R2 and R9 to R13, and the STA of R17.

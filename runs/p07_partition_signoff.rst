@@ -2,9 +2,9 @@
 .. p07_partition_signoff.rst  rcx_port with its M7 straps re-placed
 .. ============================================================================
 
-========================================
+=========================================
 P07 rcx_port with its M7 straps re-placed
-========================================
+=========================================
 
 P07 is P06 with one change in ``flow/rcx_port/pdn.tcl``. The M7 straps,
 which are the partition's supply pins, alternate VSS and VDD every 5.4 um.

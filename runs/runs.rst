@@ -35,12 +35,19 @@ T06    weyburn_rcx  finish           4298b55       +63.1      0          -32.8  
 T07    weyburn_rcx  whole sign-off   4298b55       +79.7      0          -7.3     0         0    2,855      n/a
 T08    weyburn_rcx  whole sign-off   4298b55       +79.3      0          +9.6     0         0    2,855      n/a
 T09    weyburn_rcx  finish, clean    4298b55       +77.7      0          -1.7     0         0    n/a        n/a
+P06    rcx_port     whole sign-off   be51189       +58.2      0          +10.1    0         0    4,536      30,365
+T10    weyburn_rcx  finish           be51189       +173.9     0          +6.7     0         0    n/a        n/a
+P07    rcx_port     whole sign-off   be51189       +58.3      0          +10.4    0         0    4,536      30,365
+T11    weyburn_rcx  whole sign-off   be51189       +189.1     0          +7.5     0         0    2,568      15,602
+T12    weyburn_rcx  whole sign-off   be51189       +209.8     0          +9.0     0         0    2,569      15,610
+C01    both         layout, clean    be51189       as P07     0          as T11   0         0    as P07     as T11
 =====  ===========  ===============  ============  =========  =========  =======  ========  ===  =========  =======
 
 Area and cells are synthesized figures for P01 and P02 and placed figures
 for T02 and T03, and signoff's cell area from P05 on. The hold column is the
 worst hold slack at FF up to P04, and from P05 on signoff's worst hold or
-removal slack over every mode and corner. T05 to T08 are the same
+removal slack over every mode and corner. T10's figures are flat timing of
+both levels, since P06 failed its IR check and T10 went no further. T05 to T08 are the same
 placement, routed again from the clock tree. The RTL commit is that of the
 synthesized netlist; be51189, the frozen RTL, differs from it only in
 assertions, which are not synthesized, and signoff's rtl check compares the
@@ -58,3 +65,7 @@ The records are:
 * P04, rcx_port routed with scan and its own clock tree (p04_partition_routed.rst)
 * P05, rcx_port whole sign-off run (p05_partition_signoff.rst)
 * T05 to T09, top clock tree, routing, whole sign-off and a clean rebuild (t05_top_tree_route.rst)
+* P06, rcx_port on the 54% outline with the hold buffers cut at their cause (p06_partition_outline_hold.rst)
+* T10, the top on the 54% outline and its new tree (t10_top_outline_tree.rst)
+* P07, rcx_port with its M7 straps re-placed, whole sign-off (p07_partition_signoff.rst)
+* T11 and T12, whole sign-off of the top on P07, and C01, a clean clone of 5ddae39 built beside them (t11_t12_top_signoff.rst)

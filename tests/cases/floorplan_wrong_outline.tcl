@@ -8,9 +8,8 @@ read_db $::env(PLACED_ODB)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-$block setDieArea [odb::Rect [expr {round(0.0 * $dbu)}] [expr {round(0.0 * $dbu)}] \
-  [expr {round(259.20 * $dbu)}] [expr {round(129.60 * $dbu)}]]
-$block setCoreArea [odb::Rect [expr {round(1.08 * $dbu)}] [expr {round(1.08 * $dbu)}] \
+$block setDieArea [odb::new_Rect 0 0 [expr {round(259.20 * $dbu)}] [expr {round(129.60 * $dbu)}]]
+$block setCoreArea [odb::new_Rect [expr {round(1.08 * $dbu)}] [expr {round(1.08 * $dbu)}] \
   [expr {round(258.12 * $dbu)}] [expr {round(128.52 * $dbu)}]]
 puts "outline set to 259.20 x 129.60 um"
 

@@ -8,67 +8,66 @@ complex 14-bit outputs at 1.0625 GS/s through a 16-channel inverse FFT and
 polyphase filter bank per port. It is a hard macro in ASAP7 at 1.0625 GHz, with
 the port datapath hardened once as the partition `rcx_port` and placed twice.
 
-![Top level after routing (run T08)](runs/weyburn_rcx_routed.png)
+![Top level after routing (run T12)](runs/weyburn_rcx_routed.png)
 
 The routed partition is in `runs/rcx_port_routed.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS, and a whole
-`signoff` run gives SIGNOFF PASS at each level: `rcx_port` (run P05) and
-`weyburn_rcx` (run T08, whose levels check reads P05). The project's own
-checks pass on the same databases except one target: the flat starting
-utilization is 48.2% against the specification's 54%, which stays open in
-`signoff/pending`. The RTL is frozen at commit be51189.
+The design is **not yet signed off**: `make signoff` has not yet finished as one piece from a clean clone of the commit named below, and one own check, of the Liberty hand-off views against flat timing, fails.
 
-The signed-off top (T08) reuses a placement made on the partition's earlier
-views. A clean `make layout` of commit 09b4d2a (T09) rebuilds the partition
-exactly, but places the top again and misses two targets there: flat
-insertion 366.7 ps at SS against 350 ps, and hold -1.7 ps at FF on two
-endpoints. This is the row `clean_build_top` in `signoff/pending`, and the
-next work.
+Both levels are built on the specification's outline: a 252.18 x 126.09 um
+die, 2:1, at 53.8% starting utilization. A whole `signoff` run gives SIGNOFF
+PASS at each level, `rcx_port` (run P07) and `weyburn_rcx` (run T12, whose
+levels check reads P07), and every own check on those databases passes
+except the check of the Liberty hand-off views against flat timing. The RTL
+is frozen at commit be51189.
 
-Layout figures come from runs P05 (partition) and T08 (top), built from the
-flow of commit fc3c7bd; `runs/runs.rst` holds every run. Figures through an
-SRAM rest on its typical-only Liberty and are estimates.
+Layout figures come from runs P07 and T12, built from the flow of commit
+46ea5cf in the working build; `runs/runs.rst` holds every run. A clean clone
+of 5ddae39, whose flow differs only in the DAC leaf buffers of T12, gave
+byte-identical netlists, DEFs and Liberty views of both levels (runs P07 and
+T11). Figures through an SRAM rest on its typical-only Liberty and are
+estimates.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| clk_dsp setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | rcx_port +61.6 ps; top +79.3 ps; flat, both levels +79.3 ps | P05, T08 | met |
-| hold at SS and FF, 8 ps uncertainty, both modes | slack >= 0 | rcx_port +13.9 ps; top passes every mode and corner; flat +29.0 ps (SS), +9.6 ps (FF) | P05, T08 | met |
-| clock insertion | <= 350 ps, every corner, registers of both levels | flat: 338.7 ps at SS, 216.1 ps at FF (latest register) | T08, `scripts/flat_timing.sh` | met |
-| clock skew | <= 80 ps | flat: 55.1 ps at SS, 36.4 ps at FF | T08, `scripts/flat_timing.sh` | met |
-| port budgets (AXI 420 ps, play_start 510 ps, APB 4.0 ns, DAC 470 ps, flags 380 ps) | as written | signoff sdc, slack and clocks (port skew) pass at both levels | P05, T08 | met |
-| routing | signals M1 to M7, M8 and M9 power only; no open, short or DRC | top M2 to M7, partition M2 to M6; routing, drc and lvs pass at both levels | P05, T08 | met |
-| static IR drop | <= 2.5% per rail (2.0% top, 0.5% partition) | partition 0.41% VDD, 0.42% VSS; top 0.58% VDD, 1.16% VSS with the bumps | P05, T08 | met |
-| SLVT share | <= 35% of cells | top 14.1%, partition 21.3%, all 19.7% | T08, `scripts/check_targets.tcl` | met |
-| flops behind clock gates | >= 90% | 99.3% of 12,116 flops | T08, `scripts/check_targets.tcl` | met |
-| idle and partial power | <= 15% and <= 55% of full load | standard cells at TT from the routed netlists and SPEFs: idle 1.78 mW (4.3%), partial 19.71 mW (47.4%) of the sustained 41.57 mW | T08, `scripts/power_ratio.sh` | met |
-| scan | full scan, nine chains, clk_dsp chains within 20% | flush passes on all nine chains of the routed netlists: 1401 to 1402 in the partitions, 1622 and 1623 at the top, 409 on pclk | T08, `scripts/scan_flush.sh` | met |
-| outline | 2:1 at 54% starting utilization | 259.20 x 129.60 um, exactly 2:1; flat utilization 48.2% | T02 | missed, in `signoff/pending` |
-| throughput, start latency | 1 sample per port per cycle; <= 72 cycles, equal | 1.0; 60 on both ports, also from random starts at gate level | bench `workload`, P05 | met |
-| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 100% at both levels; 29 of 30 and 19 of 20 (top), 28 of 30 and 18 of 20 (partition) | P05, T08 | met |
+| clk_dsp setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | rcx_port +58.3 ps; top +209.8 ps; flat, both levels +173.8 ps | P07, T12 | met |
+| hold at SS and FF, 8 ps uncertainty, both modes | slack >= 0 | rcx_port +10.4 ps; top +9.0 ps; flat +32.6 ps (SS), +7.0 ps (FF) | P07, T12 | met |
+| clock insertion | <= 350 ps, every corner, registers of both levels | flat: 262.5 ps at SS, 191.2 ps at FF (latest register) | T12, `scripts/flat_timing.sh` | met |
+| clock skew | <= 80 ps | flat: 59.9 ps at SS, 56.2 ps at FF | T12, `scripts/flat_timing.sh` | met |
+| port budgets (AXI 420 ps, play_start 510 ps, APB 4.0 ns, DAC 470 ps, flags 380 ps) | as written | signoff sdc, slack and clocks (port skew) pass at both levels | P07, T12 | met |
+| clock slew | <= 60 ps at the clock pins | signoff clocks passes at both levels | P07, T12 | met |
+| routing | signals M1 to M7, M8 and M9 power only; no open, short or DRC | top M2 to M7, partition M2 to M6; routing, drc and lvs pass at both levels | P07, T12 | met |
+| static IR drop | <= 2.5% per rail (2.0% top, 0.5% partition) | partition 0.46% VDD, 0.41% VSS; top 0.54% VDD, 0.86% VSS with the bumps | P07, T12 | met |
+| outline | 2:1 at 54% starting utilization; die at most 31,800 um2 | 252.18 x 126.09 um (31,797 um2), 53.8% on the cells entering placement | T12, `scripts/check_floorplan.tcl`, signoff goals | met |
+| SLVT share | <= 35% of cells | top 22.8%, partition 24.0%, all 23.8% | T12, `scripts/check_targets.tcl` | met |
+| flops behind clock gates | >= 90% | 99.3% of 12,116 flops | T12, `scripts/check_targets.tcl` | met |
+| idle and partial power | <= 15% and <= 55% of full load | standard cells at TT from the routed netlists and SPEFs: idle 1.81 mW (4.4%), partial 19.43 mW (47.5%) of the sustained 40.88 mW | T12, `scripts/power_report.sh` | met |
+| scan | full scan, nine chains, clk_dsp chains within 20% | flush passes on all nine chains of the routed netlists: 1,401 to 1,402 in the partitions, 1,622 and 1,623 at the top, 409 on pclk | T12, `scripts/scan_flush.sh` | met |
+| throughput, start latency | 1 sample per port per cycle; <= 72 cycles, equal | 1.0; 60 on both ports, also from random starts at gate level | bench `workload`, T12 | met |
+| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 100% at both levels; 29 of 30 and 19 of 20 (top), 28 of 30 and 18 of 20 (partition) | P07, T12 | met |
+| hand-off views | Liberty views agree with flat timing at the ports | 129 of 466 port figures differ by more than 5 ps at SS: each output arc holds only its late delay | T12, `scripts/check_views.sh` | missed, in `signoff/pending` |
 | size | about 51,000 cells | 73,450 after synthesis (rcx_port 30,469 twice, top 12,512) with TAPS = 3 | P02, T01 | corrected planned size |
 
 ## What is closed and what is open
 
 Closed at this commit:
 
-- The specification, interface description, integration notes and design review (R1 to R17), the bit-exact reference model and its eleven bench cases, the RTL of both levels (frozen at be51189) and the testbench.
-- Both levels synthesized, scanned, placed, clock-tree built, routed and streamed to GDS by `make layout` from this checkout. The partition signs off (P05).
-- The top's tree (`flow/weyburn_rcx/cts.tcl`, `post_cts.tcl`), balanced to the partition's own insertion, with matched port branches, SRAM clock buffers, gated groups brought to a common arrival, and delay chains on both resets for the shift-mode removal checks.
-- Hand-off views by `make handoff`, and `make signoff`, which runs both whole `signoff` runs and the project's own checks on the layout (`scripts/signoff_all.sh`).
-- Own checks on the routed databases, each seen to fail on a bad input: flat timing with insertion and skew, idle and partial power, scan flush, gated flops and SLVT share, floorplan, and the four-state reset run.
-- Coverage in CI.
+- The specification, interface description, integration notes, design review (R1 to R20) and verification table, the bit-exact reference model and its twelve bench cases, the RTL of both levels (frozen at be51189) and the testbench.
+- The floorplan at the 54% outline. The partitions take what the strips leave at their minimum, and the crossbar strip's global-route usage fell from 57.0% to 54.5% on the smaller die (T08 to T10).
+- Hold repair at its cause. The scan chains are reordered by clock leaf after the tree and the margin comes from the measured difference between the tree stage and extraction, so the partition carries 642 hold buffers instead of 3,608 and the top 1,551 instead of 5,370 (P06, T12).
+- The clock trees. Both are SLVT, the DAC registers have their own branch and leaf buffers, and the balance never lengthens the port branches, so the latest register lands at 262.5 ps at SS against 338.7 ps in T08.
+- Reproducible builds at a pinned thread count (8): a clean clone rebuilt the partition and the top byte for byte (5ddae39 against P07 and T11).
+- The power and IR report (`doc/power.rst`, `runs/t12_power_report.txt`) and the hand-off views in `views/`, which the whole sign-off run compares with the views it rebuilds.
 
 Open:
 
-- A clean `make layout` does not yet reproduce the signed-off top (T09 against T08, `signoff/pending`). The balance step can only add delay, so a slower tree on the new placement made both levels later.
-
-- The 54% starting utilization. The partitions, sized at 55% after scan, and their channel set a die at 48.2% (`signoff/pending`).
+- `make signoff` as one piece from a clean clone (row `clean_build_top`). The clean clone of 5ddae39 reproduced the layout of P07 and T11 byte for byte, and the whole `signoff` runs of P07 and T12 pass, but a clean `make signoff` of 46ea5cf has not yet finished.
+- The Liberty hand-off views give each output one arc delay, the late one, which `scripts/check_views.sh` shows against flat timing (row `handoff_views`). The integration notes give the difference.
+- Each partition starts at 56.9% after scan, above the plan's 55%, because the 54% outline leaves no more room once every top strip is at its minimum.
 - The block is about 73,500 cells after synthesis against the planned 51,000, even at TAPS = 3, because the inverse FFT and the polyphase filter are wider than planned. No function was cut.
-- The top's tree rests on the flow's tree builder and on correction by buffer names and arrivals at the tree stage, where the estimate reads 8 to 20% above extraction. The latest register is 11 ps inside the insertion limit at SS.
-- The hold margins cost buffers: 3,468 hold buffers in each partition and about 5,250 at the top, mostly on scan inputs.
+- The 15 ps hold margin rests on measured shifts of up to 15.4 ps between the tree stage and extraction. Flat hold at FF is +7.0 ps (R18).
 - The four-state reset check runs in Icarus on Yosys's elaborated Verilog, because Icarus 13 cannot parse the RTL's unpacked array parameters. That copy turns each `if` into a multiplexer, so it is stricter about unknown conditions than the RTL text.
 - The SRAM has a typical-only Liberty, so every timing figure through it is an estimate, and its power does not follow its chip enable.
 - The kit has no antenna rules and no LVS deck; signoff reports antenna as not applicable and traces metal and vias to the cells' pins in lvs.
@@ -88,17 +87,20 @@ and Python 3. Nothing else is fetched.
 | `make tables` | regenerates `rtl/rcx_tables_pkg.sv` (sine, twiddles, coefficients) |
 | `make place` | both levels through detailed placement |
 | `make layout` | both levels to GDS, the partition first, since the top reads its views |
-| `make signoff` | `make layout` (about an hour on 8 threads from a clean clone, T09), then the whole `signoff` run of each level and the project's own checks on the layout (`scripts/signoff_all.sh`, about an hour more); not yet run as one piece |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of the block in `build/handoff/` |
+| `make signoff` | `make layout` (about 75 minutes on 8 threads from a clean clone), then the whole `signoff` run of each level, the hand-off views and the project's own checks on the layout (`scripts/signoff_all.sh`, about an hour more); `RECORD=1 make signoff` writes the runs' figures into `runs/signoff.csv` instead of comparing them |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of the block in `build/handoff/`; `make views` copies the text views into `views/` |
+| `make power_report TOP_RUN=.. PORT_RUN=..` | standard-cell power by level and workload, the SRAM estimate, and signoff's IR drop by rail and level |
 
 Build results go to `build/`, which is never committed. The own checks on
-the layout are `scripts/flat_timing.sh`, `scripts/power_ratio.sh`,
-`scripts/scan_flush.sh`, `scripts/check_targets.tcl`,
-`scripts/check_floorplan.tcl` and `scripts/fourstate.sh`; each has been seen
-to fail on a bad input (`--selftest` or the cases in `tests/cases/`).
-A clean clone of commit c4ad257 passed `make ci` (`.ci/run`, empty HOME)
-with 19 passed, 0 failed, in about 14 minutes on the default 8 threads. The
-commit after it changes only this sentence.
+the layout are `scripts/flat_timing.sh`, `scripts/power_ratio.sh` (inside
+`scripts/power_report.sh`), `scripts/scan_flush.sh`,
+`scripts/check_targets.tcl`, `scripts/check_floorplan.tcl`,
+`scripts/check_views.sh` and `scripts/fourstate.sh`; each has been seen to
+fail on a bad input (`--selftest` or the cases in `tests/cases/`).
+A clean clone of commit 46ea5cf ran `make ci` (`.ci/run`, empty HOME) with
+18 passed and 1 failed, in about 22 minutes on the default 8 threads on a
+loaded machine. The failure was the new bad-outline case of the floorplan
+self-test, whose rectangle call was wrong, and the next commit mends it.
 
 ## Layout of the repository
 
@@ -112,5 +114,6 @@ commit after it changes only this sentence.
 | `flow/` | ORFS configurations and Tcl hooks of both levels |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `scripts/` | the project's own checks |
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, verification table, power and IR report |
+| `views/` | the hand-off text views (LEF, Liberty at SS and FF, SDC by mode), written by `make handoff` and `make views` |
 | `runs/` | run table, run records, layout pictures and report excerpts |

@@ -354,9 +354,9 @@ T12 that gives 7 x 4 VDD and 6 x 3 VSS bumps.
 
 The limits below stand at this checkout.
 
-* The figures of section 10 come from runs P07 and T12 in the working build.
-  A clean ``make signoff`` of the same flow is the last step of the closure,
-  and the README gives its state.
+* The figures of section 10 come from runs P07 and T12. A clean
+  ``make signoff`` of the same flow (C02) gave identical databases and
+  SIGNOFF PASS at both levels.
 * ``scripts/check_views.sh`` fails on 129 of 466 port figures at SS, because
   each output arc of a Liberty view holds its late delay only (section 1).
 * Each partition starts at 56.9% after scan, above the plan's 55%, because

@@ -58,3 +58,21 @@ A clean clone of commit 5ddae39, which holds the flow of P07 and T11, was
 built with ``make layout`` beside these runs at the same thread count. Its
 netlists, DEFs and Liberty views of both levels are identical to P07's and
 T11's, and its SPEFs differ only in the date line.
+
+A clean clone of commit 46ea5cf, which holds the flow of P07 and T12, then
+ran ``RECORD=1 make signoff`` as one piece (C02), in 1 hour 43 minutes on 8
+threads beside other runs. Its netlists, DEFs and Liberty views of both
+levels are identical to P07's and T12's, and its record equals theirs.
+
+::
+
+  SIGNOFF PASS rcx_port: 26 passed; not applicable: frozen, macros, antenna,
+               rebuilt, levels, goals, faults, record
+  SIGNOFF PASS weyburn_rcx: 30 passed; not applicable: frozen, antenna,
+               faults, record
+  FAIL  check_views, see build/signoff_all/check_views.log
+  failed: check_views
+
+Every other own check passed (``runs/c02_make_signoff.txt``). The view check
+fails because each output arc of the Liberty views holds its late delay
+only, which the integration notes describe.

@@ -14,7 +14,15 @@ The routed partition is in `runs/rcx_port_routed.png`.
 
 ## Status
 
-The design is **not yet signed off**: `make signoff` has not yet finished as one piece from a clean clone of the commit named below, and one own check, of the Liberty hand-off views against flat timing, fails.
+A clean clone of commit 46ea5cf ran `make signoff` as one piece (run C02,
+1 hour 43 minutes on 8 threads): SIGNOFF PASS at `rcx_port` (26 checks) and
+at `weyburn_rcx` (30 checks, with the die area goal and the rebuilt hand-off
+views), and every own check on the layout passes but one, the check of the
+Liberty hand-off views against flat timing, so `make signoff` ends with that
+step failed (`runs/c02_make_signoff.txt`). Its figures equal those of runs
+P07 and T12, and `runs/signoff.csv` is its record. With that one own check
+failing, the design is not yet signed off; the row `handoff_views` in
+`signoff/pending` gives the cause.
 
 Both levels are built on the specification's outline: a 252.18 x 126.09 um
 die, 2:1, at 53.8% starting utilization. A whole `signoff` run gives SIGNOFF
@@ -24,10 +32,9 @@ except the check of the Liberty hand-off views against flat timing. The RTL
 is frozen at commit be51189.
 
 Layout figures come from runs P07 and T12, built from the flow of commit
-46ea5cf in the working build; `runs/runs.rst` holds every run. A clean clone
-of 5ddae39, whose flow differs only in the DAC leaf buffers of T12, gave
-byte-identical netlists, DEFs and Liberty views of both levels (runs P07 and
-T11). Figures through an SRAM rest on its typical-only Liberty and are
+46ea5cf, and the clean build C02 of that commit gave byte-identical
+netlists, DEFs and Liberty views of both levels; `runs/runs.rst` holds every
+run. Figures through an SRAM rest on its typical-only Liberty and are
 estimates.
 
 | target | limit | measured | run | state |
@@ -47,7 +54,7 @@ estimates.
 | scan | full scan, nine chains, clk_dsp chains within 20% | flush passes on all nine chains of the routed netlists: 1,401 to 1,402 in the partitions, 1,622 and 1,623 at the top, 409 on pclk | T12, `scripts/scan_flush.sh` | met |
 | throughput, start latency | 1 sample per port per cycle; <= 72 cycles, equal | 1.0; 60 on both ports, also from random starts at gate level | bench `workload`, T12 | met |
 | coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 100% at both levels; 29 of 30 and 19 of 20 (top), 28 of 30 and 18 of 20 (partition) | P07, T12 | met |
-| hand-off views | Liberty views agree with flat timing at the ports | 129 of 466 port figures differ by more than 5 ps at SS: each output arc holds only its late delay | T12, `scripts/check_views.sh` | missed, in `signoff/pending` |
+| hand-off views | Liberty views agree with flat timing at the ports | 129 of 466 port figures differ by more than 5 ps at SS, 127 at FF: each output arc holds only its late delay | T12, C02, `scripts/check_views.sh` | missed, in `signoff/pending` |
 | size | about 51,000 cells | 73,450 after synthesis (rcx_port 30,469 twice, top 12,512) with TAPS = 3 | P02, T01 | corrected planned size |
 
 ## What is closed and what is open
@@ -58,15 +65,15 @@ Closed at this commit:
 - The floorplan at the 54% outline. The partitions take what the strips leave at their minimum, and the crossbar strip's global-route usage fell from 57.0% to 54.5% on the smaller die (T08 to T10).
 - Hold repair at its cause. The scan chains are reordered by clock leaf after the tree and the margin comes from the measured difference between the tree stage and extraction, so the partition carries 642 hold buffers instead of 3,608 and the top 1,551 instead of 5,370 (P06, T12).
 - The clock trees. Both are SLVT, the DAC registers have their own branch and leaf buffers, and the balance never lengthens the port branches, so the latest register lands at 262.5 ps at SS against 338.7 ps in T08.
-- Reproducible builds at a pinned thread count (8): a clean clone rebuilt the partition and the top byte for byte (5ddae39 against P07 and T11).
+- `make signoff` from a clean clone as one piece (C02), with SIGNOFF PASS at both levels, and reproducible builds at a pinned thread count (8): two clean clones rebuilt both levels byte for byte (C01 of 5ddae39 against P07 and T11, C02 of 46ea5cf against P07 and T12).
 - The power and IR report (`doc/power.rst`, `runs/t12_power_report.txt`) and the hand-off views in `views/`, which the whole sign-off run compares with the views it rebuilds.
 
 Open:
 
-- `make signoff` as one piece from a clean clone (row `clean_build_top`). The clean clone of 5ddae39 reproduced the layout of P07 and T11 byte for byte, and the whole `signoff` runs of P07 and T12 pass, but a clean `make signoff` of 46ea5cf has not yet finished.
 - The Liberty hand-off views give each output one arc delay, the late one, which `scripts/check_views.sh` shows against flat timing (row `handoff_views`). The integration notes give the difference.
 - Each partition starts at 56.9% after scan, above the plan's 55%, because the 54% outline leaves no more room once every top strip is at its minimum.
 - The block is about 73,500 cells after synthesis against the planned 51,000, even at TAPS = 3, because the inverse FFT and the polyphase filter are wider than planned. No function was cut.
+- Six mutants survive within the bars and have no better test yet: at the top, 16 (a synchronizer clock inverted at a clock gate pin) and 108 (the reset term of the flag gate enable); in the partition, 14, 22, 104 and 105 (`signoff run` mutants, T12 and P07).
 - The 15 ps hold margin rests on measured shifts of up to 15.4 ps between the tree stage and extraction. Flat hold at FF is +7.0 ps (R18).
 - The four-state reset check runs in Icarus on Yosys's elaborated Verilog, because Icarus 13 cannot parse the RTL's unpacked array parameters. That copy turns each `if` into a multiplexer, so it is stricter about unknown conditions than the RTL text.
 - The SRAM has a typical-only Liberty, so every timing figure through it is an estimate, and its power does not follow its chip enable.
@@ -97,10 +104,9 @@ the layout are `scripts/flat_timing.sh`, `scripts/power_ratio.sh` (inside
 `scripts/check_targets.tcl`, `scripts/check_floorplan.tcl`,
 `scripts/check_views.sh` and `scripts/fourstate.sh`; each has been seen to
 fail on a bad input (`--selftest` or the cases in `tests/cases/`).
-A clean clone of commit 46ea5cf ran `make ci` (`.ci/run`, empty HOME) with
-18 passed and 1 failed, in about 22 minutes on the default 8 threads on a
-loaded machine. The failure was the new bad-outline case of the floorplan
-self-test, whose rectangle call was wrong, and the next commit mends it.
+A clean clone of commit 3324bb5 passed `make ci` (`.ci/run`, empty HOME)
+with 19 passed, 0 failed, in about 21 minutes on the default 8 threads on a
+loaded machine. The commits after it change only documents and records.
 
 ## Layout of the repository
 

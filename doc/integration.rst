@@ -49,11 +49,19 @@ weyburn_rcx.shift.sdc       block constraints, mode shift
 The PDK provides fakeram_256x64 as LEF and Liberty only, so the GDS
 references the SRAM cell without its layout. Its Liberty is typical only and
 stands in at both corners, so every timing figure through an SRAM is an
-estimate. The Liberty views carry no OCV derate and no uncertainty, and each
-output arc holds one delay, the late one, so the earliest arrival at an
-output lies up to 110 ps (SS) and 63 ps (FF) before what the view gives
-(``s_axis_tready``). A hold check at the receiving logic must use flat
-timing or allow for that difference (section 11).
+estimate. The Liberty views carry no OCV derate and no uncertainty. Each
+clocked output has two arcs from its clock pin, one with the latest and one
+with the earliest arrival. The early arc is marked ``min_delay_arc`` and
+carries ``sdf_cond : "early"``, because sta merges two arcs that are equal
+in pins, type and conditions. A tool that keeps both takes the later for
+setup and the earlier for hold. ``scripts/check_views.sh`` compares every
+port figure of both views with flat timing of the routed levels, and all 466
+agree within 5 ps at SS and FF (T14, largest 4.2 ps and 5.0 ps).
+
+The views hold scalar checks and lumped-load output tables, so their
+figures stand for a sharp edge at the input pins and a short net behind the
+outputs. Integration should keep the slew at the block's inputs within
+about 40 ps at SS and place the first load of each output close to its pin.
 
 2. Pins
 =======
@@ -357,8 +365,6 @@ The limits below stand at this checkout.
 * The figures of section 10 come from runs P07 and T12. A clean
   ``make signoff`` of the same flow (C02) gave identical databases and
   SIGNOFF PASS at both levels.
-* ``scripts/check_views.sh`` fails on 129 of 466 port figures at SS, because
-  each output arc of a Liberty view holds its late delay only (section 1).
 * Each partition starts at 56.9% after scan, above the plan's 55%, because
   the 54% outline leaves no more room once every top strip is at its minimum.
 * The block is about 73,450 cells after synthesis (T01, P02) against a

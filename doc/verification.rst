@@ -82,11 +82,21 @@ V6     The whole ``signoff run`` of the routed levels, P07 (rcx_port) and
        exceptions 3 of 3, and SIGNOFF PASS at both levels. With it, the
        project's flat timing, scan flush, floorplan and four-state scripts
        on the same databases.
+V7     The probe of V5 on the bench with the aligned trials of section 4,
+       run on r7_commit_resets.
+V8     ``signoff run --only lock,design,bench,coverage,mutants`` on the
+       checkout with the aligned trials, out folders
+       ``build/verif/v8_top`` (weyburn_rcx) and
+       ``build/verif/v8_port`` (rcx_port), with ``-j 2`` each.
+V9     The mutant builds of the sign-off draw, rebuilt with a copy of the
+       bench that prints internal signals, each case run with and without
+       the mutant of section 7 that it concerns.
 =====  ====================================================================
 
-r7_commit_resets now runs about 1.54 million clk_dsp cycles, against
-0.44 million before the sweep of section 4 was extended, and took 12.3 s of
-the 13.7 s of simulation in V1. reset_edges runs about 14,600 cycles, of
+r7_commit_resets now runs about 1.55 million clk_dsp cycles, against
+0.44 million before the sweep of section 4 was extended, and took 11.6 s of
+the 13.4 s of simulation at weyburn_rcx in V8 (12.3 s of 13.7 s in V1,
+before the aligned trials). reset_edges runs about 14,600 cycles, of
 which 7,022 come from its case file.
 
 3. Resets
@@ -184,26 +194,56 @@ A negative offset falls in the write itself. ``presetn`` then holds the
 write over the reset, and it completes afterwards as a new commit of the
 reset staged set. The probe of run V5 counted, for each phase, the cycles
 from the start of the phase in which a reset was asserted. Phase 1 is the
-write, and the table counts phases 2 to 5 in clk_dsp cycles for a reset that
-reaches clk_dsp and in pclk cycles for ``presetn`` alone. The longest phases
-seen were 2, 20, 35 and 30 clk_dsp cycles.
+write. Phase 3 starts in the cycle in which the capture condition holds,
+and phase 4 in the cycle in which the commit applies. Phases 2 to 5 are
+counted in clk_dsp cycles for a reset that reaches clk_dsp and in whole pclk
+periods for ``presetn`` alone. The longest phases seen were 2, 20, 35 and
+30 clk_dsp cycles.
 
-The cycles hit before and after the change are listed below.
+The sweep leaves three cycles unhit, because each needs one alignment of the
+frame count and pclk that no step meets. For ``rst_dsp_n`` alone these are
+the last cycle of the longest wait for the boundary (phase 3, cycle 19) and
+the last cycle of the longest acknowledge phase (phase 4, cycle 34). For
+``presetn`` alone it is the fourth pclk period of phase 4, which only an
+acknowledge phase longer than 30 ns has. The Design Verification lecture
+notes, section What is the Fundamental Problem with Simulation?, point out
+that a transition from one specific state is not reached unless a test
+steers to it, so three aligned trials follow the sweep.
 
-===================  ==========  ==============  =============
-Reset                Cycles      Before          After
-===================  ==========  ==============  =============
-``rst_dsp_n`` alone  87          49              85
-both                 87          51              87
-``presetn`` alone    10          8               9
-===================  ==========  ==============  =============
+An aligned trial starts the COMMIT write at the first pclk edge from which
+the write completes between 0.15 and 0.45 of a clk_dsp cycle before a
+clk_dsp edge E, where E lies a set number of edges (the position), modulo
+16, after the ``rst_dsp_n`` release. The frame count runs from that release,
+so the position fixes the wait for the boundary and the fraction fixes the
+acknowledge crossing. The reset then falls a set time after a later edge.
+The trials are listed below.
 
-Three cycles stay unhit. For ``rst_dsp_n`` alone these are the last cycle of
-the longest wait for the boundary (phase 3, cycle 19) and the last cycle of
-the longest acknowledge phase (phase 4, cycle 34). For ``presetn`` alone it
-is the fourth pclk cycle of phase 4, which only the longest acknowledge phase
-has. Each needs one alignment of the frame count and pclk that no trial met,
-and each neighbouring cycle is hit.
+=====================  ========  =====================  ======================
+Reset                  Position  Reset asserted         Cycle hit
+=====================  ========  =====================  ======================
+``rst_dsp_n``          15        0.47 ns after E + 20   phase 3, cycle 19
+``rst_dsp_n``          10        0.47 ns after E + 44   phase 4, cycle 34
+``presetn``            10        31.4 ns after E + 10   phase 4, pclk period 4
+=====================  ========  =====================  ======================
+
+The positions come from the probe. At position 15 the shadow is held one
+cycle after a boundary, so the wait takes 20 cycles and the commit applies
+at E + 21. At position 10 the acknowledge phase runs from E + 10 for
+35 cycles (32.9 ns). The three trials add about 9,000 cycles to the run.
+
+The cycles hit by the earlier sweep, by the sweep of the table above, and by
+the sweep with the aligned trials are listed below.
+
+===================  ======  =======  ===========  ============
+Reset                Cycles  Earlier  Sweep (V5)   Aligned (V7)
+===================  ======  =======  ===========  ============
+``rst_dsp_n`` alone  87      49       85           87
+both                 87      51       87           87
+``presetn`` alone    10      8        9            10
+===================  ======  =======  ===========  ============
+
+Every trial of the sweep and the aligned trials ends in BENCH PASS in V7
+and V8.
 
 5. Assertions
 =============
@@ -312,6 +352,69 @@ wrong_expected          one expected sample of reset_edges          the sample c
                         changed
 ======================  ==========================================  ==========================================
 
+In V8 the benches catch 29 of 30 mutants and 19 of 20 in control logic at
+weyburn_rcx, and 28 of 30 and 18 of 20 at rcx_port, the same counts as
+before the aligned trials of section 4. The six mutants that survive every
+bench run were each traced through the RTL to the ports of weyburn_rcx.
+None changes a port in a way that the specification forbids, so each stays
+listed here rather than being met by a test outside the specification. They
+are listed below with their effect.
+
+===========  ===  ==================================  ==========================================
+Level        No.  Mutant                              Effect at the ports
+===========  ===  ==================================  ==========================================
+weyburn_rcx  16   the gate of NCO_FREQ(5) clocked by  The register loads in the middle of the
+                  inverted pclk                       access phase instead of at its end, and
+                                                      clears half a pclk cycle early at
+                                                      ``presetn``. APB holds ``apb_pwdata``
+                                                      through the access phase, a write that
+                                                      ``presetn`` interrupts is undone by the
+                                                      reset of the staged set, and the shadow
+                                                      captures the staged set within three
+                                                      clk_dsp cycles (2.8 ns) of the edge that
+                                                      raises the request, before the next
+                                                      falling pclk edge. No port changes.
+weyburn_rcx  108  reset term left out of the flag     A band at or above half gets its flag
+                  gate enable                         set at the fourth clk_dsp edge after
+                                                      ``rst_dsp_n`` falls instead of the third,
+                                                      once its own FIFO flag has been reset.
+                                                      The Datasheet, section 11.3, allows 4
+                                                      cycles, and rcx_stream_monitor checks
+                                                      exactly that bound (V9,
+                                                      fifo_full_underflow, band 0 flag set
+                                                      after edge 3 without the mutant and
+                                                      after edge 4 with it).
+rcx_port     14   bit 9 of the cos factor stuck at 0  Only W(1) (cos 3784) has bits 11 to 9
+                  in one Booth negate term of the     set, and its digit there has zero
+                  imaginary part                      magnitude. The mutant turns it into a
+                                                      negative zero, a row of all ones whose
+                                                      negate bit adds one back in the next row,
+                                                      so every product is unchanged.
+rcx_port     22   a valid frame strobe no longer      ``busy`` of the partition rises one cycle
+                  sets ``busy``                       late when a valid frame follows an idle
+                                                      port, and is unchanged otherwise. The top
+                                                      uses ``busy`` only ORed with the frame
+                                                      valid bit at the partition edge (gate
+                                                      request and flush refusal), which is high
+                                                      in that cycle. No port changes (V9,
+                                                      r4_r6_port_enable).
+rcx_port     104  port gain of a frame loaded in      The gain is taken at the last cycle
+                  every cycle but the strobe cycle    before the frame moves on instead of at
+                                                      the strobe. The top loads the gain only
+                                                      on the edge before a strobe, and the
+                                                      partition inputs hold for the whole
+                                                      frame, so both samples are equal.
+rcx_port     105  ``out_valid`` of slot 1 kept over   A stale valid and sample of slot 1 pass
+                  ``rst_dsp_n``                       into the channel input until step 6 of
+                                                      the next frame reloads them, and keep the
+                                                      slot clock running. They reach only
+                                                      frames that are not valid, the IFFT works
+                                                      on whole blocks aligned to the strobe,
+                                                      and the first valid frame after a reset
+                                                      restarts the filter history. No DAC
+                                                      sample changes.
+===========  ===  ==================================  ==========================================
+
 8. Design review findings
 =========================
 
@@ -357,5 +460,6 @@ The items below were not shown by the runs of this document.
 * A reset alone at its minimum length from a random start. The bench asserts
   both resets at power-up, and while one domain still holds random state the
   specification defines no outcome for the other.
-* Three cycles of the commit handshake, section 4.
+* The six surviving mutants of section 7, which change no port of
+  weyburn_rcx or stay within the bounds of the specification.
 * A one-hot check of the band selects at the ports, section 5.

@@ -42,6 +42,8 @@ T11    weyburn_rcx  whole sign-off   be51189       +189.1     0          +7.5   
 T12    weyburn_rcx  whole sign-off   be51189       +209.8     0          +9.0     0         0    2,569      15,610
 C01    both         layout, clean    be51189       as P07     0          as T11   0         0    as P07     as T11
 C02    both         make signoff     be51189       as P07     0          as T12   0         0    as P07     as T12
+T13    weyburn_rcx  signoff, part    be51189       +188.4     0          +6.0     0         0    n/a        n/a
+T14    weyburn_rcx  signoff, part    be51189       n/a        0          n/a      0         0    n/a        n/a
 =====  ===========  ===============  ============  =========  =========  =======  ========  ===  =========  =======
 
 Area and cells are synthesized figures for P01 and P02 and placed figures
@@ -70,3 +72,4 @@ The records are:
 * T10, the top on the 54% outline and its new tree (t10_top_outline_tree.rst)
 * P07, rcx_port with its M7 straps re-placed, whole sign-off (p07_partition_signoff.rst)
 * T11 and T12, whole sign-off of the top on P07, C01, a clean clone of 5ddae39 built beside them, and C02, ``make signoff`` of a clean clone of 46ea5cf (t11_t12_top_signoff.rst, c02_make_signoff.txt)
+* T13 and T14, the top rebuilt on P07 with early output arcs and pin limits in both levels' views, checked against flat timing (t13_t14_views.rst, t14_check_views.txt)

@@ -482,8 +482,9 @@ module tb_weyburn_rcx;
   // Resets and play_start
   // ==========================================================================
 
-  real dsp_reset_ns;
-  real apb_reset_ns;
+  real    dsp_reset_ns;
+  real    apb_reset_ns;
+  longint dsp_release_cycle = 0;
 
   // A reset that moves in the same picosecond as a sample strobe or an edge
   // races the checks, so it is held off by a few picoseconds.
@@ -517,6 +518,7 @@ module tb_weyburn_rcx;
         #(dsp_reset_ns + dsp_extra_ns);
         clear_of_edges();
         rst_dsp_n = 1'b1;
+        dsp_release_cycle = cycle;
       end
       if (apb) begin
         presetn = 1'b0;
@@ -1245,10 +1247,8 @@ module tb_weyburn_rcx;
     bit          held = apb && offset_ns < 0.0;
     logic [31:0] unused;
     bit          refused;
-    bit          applied_after = 1'b0;
-    longint      cleared;
     string       label = $sformatf("%s %0.1f ns into the commit, frame shift %0d",
-                                   kind == 1 ? "rst_dsp_n" : kind == 2 ? "presetn" : "both resets", offset_ns, shift);
+                                   reset_name(kind), offset_ns, shift);
 
     prepare_trial(1'b1, shift);
 
@@ -1269,7 +1269,22 @@ module tb_weyburn_rcx;
       reset_now(dsp, apb);
     end
 
-    // First access after release
+    finish_commit_trial(kind, held, label);
+  endtask
+
+  function automatic string reset_name(input int kind);
+    return kind == 1 ? "rst_dsp_n" : kind == 2 ? "presetn" : "both resets";
+  endfunction
+
+  // Outcome of a trial, from the first access after release
+  task automatic finish_commit_trial(input int kind, input bit held, input string label);
+    bit          dsp = kind[0];
+    bit          apb = kind[1];
+    logic [31:0] unused;
+    bit          refused;
+    bit          applied_after = 1'b0;
+    longint      cleared;
+
     if (apb) begin
       apb_expect(AddrId, 32'hffff_ffff, IdValue);
     end else begin
@@ -1327,6 +1342,59 @@ module tb_weyburn_rcx;
       for (real offset = 0.42; offset < 60.0; offset += 0.83)
         commit_reset_trial(kind, offset, 5);
     end
+
+    // Cycles that no step of the sweep reaches
+    aligned_commit_trial(1, 15, 0.15, 0.45, 20, 0.47);
+    aligned_commit_trial(1, 10, 0.15, 0.45, 44, 0.47);
+    aligned_commit_trial(2, 10, 0.15, 0.45, 10, 31.4);
+  endtask
+
+  // The COMMIT write starts at the first pclk edge from which it completes
+  // a set fraction of a clk_dsp cycle (lag_from to lag_to) before edge
+  // first_edge, where first_edge lies frame_position edges, modulo 16, after
+  // the rst_dsp_n release. The frame count runs from that release, so this
+  // fixes both the wait for the boundary and the acknowledge crossing. The
+  // reset falls reset_delay_ns after edge first_edge + reset_edge.
+  task automatic aligned_commit_trial(input int kind, input int frame_position, input real lag_from, input real lag_to,
+                                      input int reset_edge, input real reset_delay_ns);
+    logic [31:0] unused;
+    bit          refused;
+    longint      first_edge;
+    string       label = $sformatf("%s %0.2f ns after edge %0d of a commit at frame position %0d",
+                                   reset_name(kind), reset_delay_ns, reset_edge, frame_position);
+
+    prepare_trial(1'b1);
+
+    for (int tries = 0; ; tries++) begin
+      real    done_at;
+      longint edges;
+      real    lag;
+
+      if (tries == 400) begin
+        fail($sformatf("%s: no pclk edge met the alignment", label));
+        return;
+      end
+      @(posedge pclk);
+      done_at    = $realtime + 2.0 * PclkPeriodNs;
+      edges      = done_at < next_dsp_edge ? 0 : longint'($floor((done_at - next_dsp_edge) / dsp_period_ns)) + 1;
+      first_edge = cycle + edges + 1;
+      lag        = next_dsp_edge + real'(edges) * dsp_period_ns - done_at;
+      if ((first_edge - dsp_release_cycle) % 16 == frame_position &&
+          lag >= lag_from * dsp_period_ns && lag < lag_to * dsp_period_ns)
+        break;
+    end
+
+    #(ApbDriveNs);
+    apb_transfer(1'b1, AddrCommit, CommitGo, unused, refused);
+    if (refused)
+      fail($sformatf("%s: the COMMIT write was refused", label));
+
+    while (cycle < first_edge + reset_edge)
+      @(posedge clk_dsp);
+    #(reset_delay_ns);
+    reset_now(kind[0], kind[1]);
+
+    finish_commit_trial(kind, 1'b0, label);
   endtask
 
   // --------------------------------------------------------------------------

@@ -268,7 +268,17 @@ dict for {index order} $orders {
   $tail disconnect
   $tail connect $previous
   set tail_inst [$tail getInst]
-  $tail_inst setLocation {*}[[lindex $order end] getLocation]
+  if {[info exists ::env(RCX_SCAN_TAIL_AT_PORT)] && $::env(RCX_SCAN_TAIL_AT_PORT)
+      && [$tail_inst findITerm Y] ne "NULL"
+      && [[$tail_inst findITerm Y] getNet] eq [[$block findBTerm "scan_out\[$index\]"] getNet]} {
+    lassign [[$block findBTerm "scan_out\[$index\]"] getFirstPinLocation] found x y
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$tail_inst getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$tail_inst getMaster] getHeight])}]
+    $tail_inst setLocation $x $y
+  } else {
+    $tail_inst setLocation {*}[[lindex $order end] getLocation]
+  }
 }
 puts [format "scan reorder: %d of %d hops between flops of one leaf" $shared $hops]
 

@@ -39,6 +39,16 @@ set ::clock_tree_built $clock_tree
 read_sdc $::env(RCX_PORT_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 
+# Pin slews
+# The view's checks and the clock tree path are scalars, read at one input
+# slew. The top keeps every pin of the partition within the view's limits
+# below, so the arcs are written at half the data limit, where the first
+# cell's delay is within about 4 ps of its value at any slew the top allows.
+set data_slew_limit  40.0
+set clock_slew_limit 30.0
+set output_cap_limit 10.0
+set_input_transition [expr {$data_slew_limit / 2}] [all_inputs]
+
 if {$stem eq "6_final" && [file exists $results/6_final.spef]} {
   read_spef $results/6_final.spef
 } else {
@@ -103,6 +113,25 @@ proc planned_clock_pin {text latency load} {
 set library $results/rcx_port_$corner.lib
 write_timing_model -library_name rcx_port_$corner $library
 set text [read_file $library]
+
+# Mean register clock arrival behind the clock pin, which the top's tree is
+# balanced against
+if {$corner eq "slow" && $clock_tree} {
+  set insertion [format %.1f [mean_clock_arrival clk_dsp]]
+  write_file $results/rcx_port_insertion_slow.txt "$insertion\n"
+  puts "rcx_port mean register clock arrival at SS: $insertion ps"
+}
+
+# Early clock-to-output arcs, and the pin limits that the top repairs to.
+# scan_en and test_mode are held constant in every mode of both levels, so
+# their slew times nothing and they get no limit. An output's own
+# capacitance is its net inside the partition, and the top may add 10 fF.
+source [file join [file dirname [file normalize [info script]]] .. common view_arcs.tcl]
+lassign [add_early_arcs $text [early_output_offsets]] text added
+set text [add_pin_limit $text input max_transition $data_slew_limit * {clk_dsp scan_en test_mode}]
+set text [add_pin_limit $text input max_transition $clock_slew_limit clk_dsp]
+set text [add_output_load_limit $text $output_cap_limit]
+puts "rcx_port $corner view: $added early output arcs"
 if {!$clock_tree} {
   set root_load [get_property [lindex [get_lib_pins */BUFx12f_ASAP7_75t_L/A] 0] capacitance]
   set text [planned_clock_pin $text 180 $root_load]
@@ -113,12 +142,5 @@ if {$corner eq "slow"} {
   set lef $results/rcx_port.lef
   write_abstract_lef -bloat_occupied_layers $lef
   write_file $lef "# rcx_port abstract, $note\n[read_file $lef]"
-}
-# Mean register clock arrival behind the clock pin, which the top's tree is
-# balanced against
-if {$corner eq "slow" && $clock_tree} {
-  set insertion [format %.1f [mean_clock_arrival clk_dsp]]
-  write_file $results/rcx_port_insertion_slow.txt "$insertion\n"
-  puts "rcx_port mean register clock arrival at SS: $insertion ps"
 }
 puts "rcx_port $corner view written, $note"

@@ -26,7 +26,19 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-write_timing_model -library_name weyburn_rcx_$corner $handoff/weyburn_rcx_$corner.lib
+set library $handoff/weyburn_rcx_$corner.lib
+write_timing_model -library_name weyburn_rcx_$corner $library
+
+# Early clock-to-output arcs
+source [file join [file dirname [file normalize [info script]]] .. common view_arcs.tcl]
+set offsets [early_output_offsets]
+set input [open $library r]
+lassign [add_early_arcs [read $input] $offsets] text added
+close $input
+set output [open $library w]
+puts -nonewline $output $text
+close $output
+puts "weyburn_rcx $corner view: $added early output arcs"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $handoff/weyburn_rcx.lef
 }

@@ -96,6 +96,9 @@ export POST_GLOBAL_PLACE_TCL = $(RCX_FLOW)/common/scan_place.tcl
 export PRE_DETAIL_PLACE_TCL  = $(RCX_FLOW)/weyburn_rcx/clock_gates.tcl
 export POST_DETAIL_PLACE_TCL = $(RCX_FLOW)/common/supply.tcl
 export PLACE_DENSITY         = 0.60
+# Repair works to 80% of each slew limit, so that the 40 ps limit of the
+# partition's data pins still holds after extraction.
+export SLEW_MARGIN           = 20
 # The virtual repair inside timing-driven global placement stopped on an
 # input port buffer (RSZ-2008, wire step options empty) when the partition
 # views came from its global placement. The top has about 200 ps of setup
@@ -116,6 +119,9 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size 25 -sink_clustering_max_diameter 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(RCX_FLOW)/weyburn_rcx/post_cts.tcl
+# The top chains' tail buffers stay beside their scan_out pins when the
+# chains are reordered, so that each output is driven from its pin.
+export RCX_SCAN_TAIL_AT_PORT  = 1
 export RCX_PORT_INSERTION_PS  = $(shell cat $(RCX_PORT_VIEWS)/rcx_port_insertion_slow.txt 2>/dev/null)
 
 # The top's registers spread about 25 ps above their mean and a partition's

@@ -74,6 +74,9 @@ foreach held $::rcx_held_clock_pins {
 # between the partitions. The branch runs east along the south strip, north
 # through the crossbar strip and east along the channel, with a BUFx12f at
 # most every 60 um. Both branches follow the same route, so they match.
+# The last buffer sits in the channel beside the clock pin, because the
+# partition's view is read at a sharp clock edge and limits the pin's slew
+# to 30 ps.
 set field_east     0
 set partition_west ""
 foreach inst [$block getInsts] {
@@ -117,12 +120,12 @@ foreach gate $port_gates {
   lassign [pin_xy $sink] pin_x pin_y
   set route  [list $gate_x $gate_y $strip_x $gate_y $strip_x $channel_y $pin_x $channel_y]
   set length [expr {abs($strip_x - $gate_x) + abs($channel_y - $gate_y) + abs($pin_x - $strip_x)}]
-  set stages [expr {int(ceil($length / $spacing)) - 1}]
+  set stages [expr {int(ceil($length / $spacing))}]
 
   $sink disconnect
   set net $gated
   for {set stage 1} {$stage <= $stages} {incr stage} {
-    lassign [point_along $route [expr {$length * $stage / ($stages + 1)}]] x y
+    lassign [point_along $route [expr {$length * $stage / $stages}]] x y
     set inst [add_clock_buffer "clkbranch_${port}_$stage" $x $y]
     [$inst findITerm A] connect $net
     set net [[$inst findITerm Y] getNet]
@@ -578,6 +581,50 @@ puts "weyburn_rcx balance: $root_delays root delay buffers, port branches $::rcx
 # Scan chains by clock leaf
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] .. common scan_reorder.tcl]
+
+# ----------------------------------------------------------------------------
+# Partition outputs
+# ----------------------------------------------------------------------------
+# The partition's view gives each output's delay at the pin from a lumped
+# load. Behind a long top net part of the delay lies in the wire, which the
+# view cannot follow, so an output with a load more than 10 um from its pin
+# gets a buffer beside the pin.
+set pin_buffers {}
+foreach partition {u_port0 u_port1} {
+  foreach iterm [[$block findInst $partition] getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [pin_xy $iterm] pin_x pin_y
+    set far [expr {[llength [$net getBTerms]] > 0}]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      lassign [pin_xy $load] load_x load_y
+      if {abs($load_x - $pin_x) + abs($load_y - $pin_y) > 10 * $dbu} {
+        set far 1
+      }
+    }
+    if {!$far} {
+      continue
+    }
+    regsub -all {[^A-Za-z0-9_]+} "${partition}_[[$iterm getMTerm] getName]" _ name
+    set name [string trimright $name _]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "pinbuf_$name"]
+    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    set stub [odb::dbNet_create $block "pinnet_$name"]
+    $iterm disconnect
+    $iterm connect $stub
+    [$buffer findITerm A] connect $stub
+    [$buffer findITerm Y] connect $net
+    lappend pin_buffers [$buffer getName]
+  }
+}
+global_connect
+puts "weyburn_rcx partition output buffers: [llength $pin_buffers]"
 
 # ----------------------------------------------------------------------------
 # Port budgets and repair

@@ -21,8 +21,14 @@ sustained power.
 The figures in this document come from the routed databases of run T12
 (weyburn_rcx) and run P07 (rcx_port), and every table names its run. They
 are written by ``make power_report`` (``scripts/power_report.sh``), whose
-output is kept in ``runs/t12_power_report.txt``. New databases replace them,
-and the figures must then be written again (section 8).
+output is kept in ``runs/t12_power_report.txt``. The release build C03, a
+clean ``make signoff`` of commit cceb662, holds P07's partition and a new
+top (T14) with buffers at the partition outputs and four-buffer port
+branches. Its report (``runs/c03_power_report.txt``) gives 40.882 mW
+sustained, 1.811 mW idle (4.4%) and 19.432 mW partial (47.5%), within 0.4%
+of T12 in every workload, and signoff's IR drop of the top is unchanged at
+0.54% (VDD) and 0.86% (VSS). The tables below keep T12's figures, and the
+figures must be written again whenever the databases change (section 8).
 
 2. Measurement
 ==============

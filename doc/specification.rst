@@ -542,8 +542,10 @@ query.
 
 1. Both port gates sit beside the clock pin and take the clock straight
    from the pin net. Each drives its partition's clock pin through a branch
-   of three BUFx12f, about 228 um along the south strip, the crossbar strip
-   and the channel, so both branches match.
+   of four BUFx12f, about 228 um along the south strip, the crossbar strip
+   and the channel, so both branches match. The last one sits in the
+   channel beside the pin, because the partition's view is read at a sharp
+   clock edge and limits the pin's slew to 30 ps.
 2. Both DAC gates sit at the east end of the channel and take the ungated
    clock through a branch of five BUFx12f, 306 um along the same route and on
    through the channel. Left on the tree, their registers set the latency of
@@ -558,7 +560,8 @@ query.
    shortens the hold repair at the SRAM inputs.
 5. The top's registers are brought 12 ps ahead of the partition pin arrival
    plus the partition's own mean insertion, which the partition's view step
-   measures at SS on its routed database (101.7 ps). Only buffers between the
+   measures at SS on its routed database (105.6 ps at a 20 ps pin slew).
+   Only buffers between the
    clock pin and the register tree are added or taken out, never on the port
    branches.
 
@@ -568,7 +571,10 @@ chain. The chains are stitched by location after global placement and
 reordered after the tree, leaf buffer by leaf buffer, so that most hops join
 two flops of one leaf and need no hold buffer. The clk_dsp chains are
 balanced within 20%. Leaves beyond the partitions' west edge join a chain
-in its middle, so no chain end runs past a partition. Reset synchronizers
+in its middle, so no chain end runs past a partition. The top chains' tail
+buffers stay beside their scan_out pins, so each output is driven from its
+pin, and each partition output whose top net reaches more than 10 um gets a
+BUFx4 beside its pin. Reset synchronizers
 and the first stage of each crossing synchronizer stay off the chains. In
 shift mode the SRAMs are held disabled.
 

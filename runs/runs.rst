@@ -42,8 +42,8 @@ T11    weyburn_rcx  whole sign-off   be51189       +189.1     0          +7.5   
 T12    weyburn_rcx  whole sign-off   be51189       +209.8     0          +9.0     0         0    2,569      15,610
 C01    both         layout, clean    be51189       as P07     0          as T11   0         0    as P07     as T11
 C02    both         make signoff     be51189       as P07     0          as T12   0         0    as P07     as T12
-T13    weyburn_rcx  signoff, part    be51189       +188.4     0          +6.0     0         0    n/a        n/a
-T14    weyburn_rcx  signoff, part    be51189       n/a        0          n/a      0         0    n/a        n/a
+T13    weyburn_rcx  signoff, part    be51189       +188.4     0          +6.0     0         0    2,600      n/a
+T14    weyburn_rcx  signoff, part    be51189       +192.1     0          +5.2     0         0    2,593      n/a
 =====  ===========  ===============  ============  =========  =========  =======  ========  ===  =========  =======
 
 Area and cells are synthesized figures for P01 and P02 and placed figures

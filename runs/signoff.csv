@@ -15,16 +15,16 @@ rcx_port,timed_endpoints,16850
 rcx_port,wire_length_um,102108
 weyburn_rcx,bench_samples_per_port_cycle,1
 weyburn_rcx,bench_start_latency_cycles,60
-weyburn_rcx,cell_area_um2,2568.88
+weyburn_rcx,cell_area_um2,2592.82
 weyburn_rcx,core_area_um2,30985
 weyburn_rcx,die_area_um2,31797.4
 weyburn_rcx,excepted_endpoints,1590
 weyburn_rcx,exceptions,18
-weyburn_rcx,hold_slack_ns,0.009033
+weyburn_rcx,hold_slack_ns,0.005228
 weyburn_rcx,max_delays_ns,0.941
 weyburn_rcx,period_ns,0.941
-weyburn_rcx,power_mw,69.8834
-weyburn_rcx,setup_slack_ns,0.209789
+weyburn_rcx,power_mw,69.8971
+weyburn_rcx,setup_slack_ns,0.192082
 weyburn_rcx,synth_cells,12609
 weyburn_rcx,timed_endpoints,17240
-weyburn_rcx,wire_length_um,112832
+weyburn_rcx,wire_length_um,112984

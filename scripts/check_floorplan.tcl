@@ -481,18 +481,24 @@ check routing_layers {
 # ----------------------------------------------------------------------------
 # A chain is followed from scan_in[n] through buffers and inverters, SI to QN
 # of each scan flop, and scan_in[k] to scan_out[k] of a partition, until it
-# reaches a scan_out port.
+# reaches a scan_out port. A flop's QN may also feed logic through repair
+# buffers, so every branch is searched, depth first, and the first branch
+# that reaches a scan_out port is the chain.
 proc follow_chain {block start_net} {
-  set net $start_net
-  set flops 0
-  set partitions {}
-  for {set step 0} {$step < 100000} {incr step} {
+  set stack [list [list $start_net 0 {}]]
+  set seen  [dict create]
+  while {[llength $stack] > 0} {
+    lassign [lindex $stack end] net flops partitions
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
     foreach bterm [$net getBTerms] {
       if {[string match scan_out* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
         return [list [$bterm getName] $flops $partitions]
       }
     }
-    set next ""
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -500,25 +506,24 @@ proc follow_chain {block start_net} {
       set inst   [$iterm getInst]
       set master [$inst getMaster]
       set pin    [[$iterm getMTerm] getName]
+      set next   ""
+      set count  $flops
+      set passed $partitions
       if {[$master getName] eq "rcx_port" && [regexp {^scan_in\[([0-9]+)\]$} $pin -> bit]} {
         set next [[$inst findITerm "scan_out\[$bit\]"] getNet]
-        lappend partitions "[$inst getName].$bit"
+        lappend passed "[$inst getName].$bit"
       } elseif {[string match SDF* [$master getName]] && $pin eq "SI"} {
         set next [[$inst findITerm QN] getNet]
-        incr flops
+        incr count
       } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
         set next [[$inst findITerm Y] getNet]
       }
-      if {$next ne ""} {
-        break
+      if {$next ne "" && $next ne "NULL"} {
+        lappend stack [list $next $count $passed]
       }
     }
-    if {$next eq "" || $next eq "NULL"} {
-      return [list "" $flops $partitions]
-    }
-    set net $next
   }
-  return [list "" $flops $partitions]
+  return [list "" 0 {}]
 }
 
 check scan_chains {

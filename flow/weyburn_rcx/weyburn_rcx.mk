@@ -194,6 +194,12 @@ floorplan_check_selftest:
 	cd $(RCX_ROOT) && ! TOP_RESULTS=$(TOP_RESULTS) PORT_RESULTS=$(RCX_PORT_RESULTS) PLACED_ODB=$(SELFTEST)/cell_in_keepout.odb \
 	  openroad -exit -no_init scripts/check_floorplan.tcl > $(SELFTEST)/cell_in_keepout.log
 	grep "^FAIL  halos" $(SELFTEST)/cell_in_keepout.log
+	@echo "== chain 7 cut at one flop, floorplan check"
+	cd $(RCX_ROOT) && PLACED_ODB=$(TOP_PLACED) FAULT_ODB=$(SELFTEST)/broken_chain.odb \
+	  openroad -exit -no_init tests/cases/floorplan_broken_chain.tcl
+	cd $(RCX_ROOT) && ! TOP_RESULTS=$(TOP_RESULTS) PORT_RESULTS=$(RCX_PORT_RESULTS) PLACED_ODB=$(SELFTEST)/broken_chain.odb \
+	  PENDING_FILE=/dev/null openroad -exit -no_init scripts/check_floorplan.tcl > $(SELFTEST)/broken_chain.log
+	grep "^FAIL  scan_chains" $(SELFTEST)/broken_chain.log
 	@echo "== partition clock pin on the north edge, floorplan check"
 	cd $(RCX_ROOT) && PLACED_ODB=$(PORT_GPL) FAULT_ODB=$(SELFTEST)/port_clock_north.odb \
 	  openroad -exit -no_init tests/cases/floorplan_port_clock_north.tcl

@@ -85,15 +85,17 @@ R20    Figures in the specification and the flow settings     low       Correcte
 ========================
 
 The layout-dependent findings were checked on the routed databases of runs
-P07 (partition) and T12 (top). Their results are listed below.
+P07 (partition) and T12 (top), and the release build C03, which rebuilt
+P07 and the top of run T14. Their results are listed below.
 
 =====  =========================================================================
 Id     Result
 =====  =========================================================================
 R2     gatesim passes at both levels from random and all-ones starts, and the
        four-state run has no unknown control output.
-R9     Flat, the latest register of both levels arrives 262.5 ps after the
-       clock pin at SS and the skew is 59.9 ps (191.2 ps and 56.2 ps at FF).
+R9     Flat, the latest register of both levels arrives 259.1 ps after the
+       clock pin at SS and the skew is 60.3 ps (181.0 ps and 48.8 ps at FF,
+       C03).
 R10    IR drop is 0.46% and 0.41% in the partition, and 0.54% and 0.86% at the top
        with the bump sources, each within its share.
 R11    The partition starts at 56.9% after scan, above the plan's 55%, since
@@ -104,9 +106,11 @@ R12    The scan flush passes on all nine chains of the routed netlists
        (1,401 to 1,623 flops on clk_dsp, 409 on pclk).
 R13    The floorplan check computes 53.8% on the cells of both levels as they
        enter placement, and fails on the outline of the first full pass.
-R18    Flat hold at FF is +7.0 ps in both modes on T12, and +10.4 ps in the
-       partition's own run (P07), so no miss reached an ECO. The margin
-       stays under watch, since P06's worst shift was 15.4 ps.
+R18    Flat hold at FF is +6.9 ps in both modes in C03 (+7.0 ps on T12), and
+       +10.4 ps in the partition's own run (P07), so no miss reached an ECO.
+       The top's own hold reads +5.2 ps since the partition views carry
+       early output arcs. The margin stays under watch, since P06's worst
+       shift was 15.4 ps.
 R19    The top needed no root delay buffer in T11 and T12, and the lead read
        27.8 ps flat at SS (top mean 217.6 ps, partitions 245.4 ps), with a
        skew of 59.9 ps.

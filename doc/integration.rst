@@ -312,20 +312,20 @@ Partition outline (u_port0, u_port1)       139.05 x 59.40 um               P07
 Other south pins                           x = 5.964 to 101.224 um         10.1
 DAC port 0 pins, east edge                 y = 63.045 to 126.09 um         10.1
 DAC port 1 pins, east edge                 y = 0 to 63.045 um              10.1
-clk_dsp insertion, SS, mean and latest     237.7 ps, 262.5 ps              T12
-clk_dsp insertion, FF, mean and latest     167.3 ps, 191.2 ps              T12
-clk_dsp skew, SS and FF                    59.9 ps, 56.2 ps                T12
-Partition mean insertion from its pin, SS  101.7 ps                        P07
+clk_dsp insertion, SS, mean and latest     235.5 ps, 259.1 ps              C03
+clk_dsp insertion, FF, mean and latest     161.0 ps, 181.0 ps              C03
+clk_dsp skew, SS and FF                    60.3 ps, 48.8 ps                C03
+Partition mean insertion from its pin, SS  105.6 ps at a 20 ps pin slew    P07
 Bump pitch for each rail, pad size         36 um, 16 um                    T12
 Bumps over the die                         28 VDD, 18 VSS                  10.2
 M8 and M9 strap pitch for each net         9 um                            T12
-Static IR drop, top, VDD and VSS           0.54%, 0.86%                    T12
+Static IR drop, top, VDD and VSS           0.54%, 0.86%                    C03
 Static IR drop, partition, VDD and VSS     0.46%, 0.41%                    P07
-Standard-cell power at TT, sustained       40.88 mW                        T12
-Standard-cell power at TT, idle, partial   1.81 mW, 19.43 mW               T12
+Standard-cell power at TT, sustained       40.88 mW                        C03
+Standard-cell power at TT, idle, partial   1.81 mW, 19.43 mW               C03
 SRAM power at TT (estimate)                8 x 0.8 mW                      T12
-Scan chain lengths, chains 0 to 5          1,401 to 1,402 flops            T12
-Scan chain lengths, chains 6, 7 and 8      1,622, 1,623 and 409 flops      T12
+Scan chain lengths, chains 0 to 5          1,401 to 1,402 flops            C03
+Scan chain lengths, chains 6, 7 and 8      1,622, 1,623 and 409 flops      C03
 =========================================  ==============================  ======
 
 Insertion is measured from the clk_dsp pin over the registers of both levels.
@@ -362,9 +362,12 @@ T12 that gives 7 x 4 VDD and 6 x 3 VSS bumps.
 
 The limits below stand at this checkout.
 
-* The figures of section 10 come from runs P07 and T12. A clean
-  ``make signoff`` of the same flow (C02) gave identical databases and
-  SIGNOFF PASS at both levels.
+* The figures of section 10 come from runs P07, T12 and C03. C03, a clean
+  ``make signoff`` of the release flow, rebuilt P07 and T14 byte for byte
+  and gave SIGNOFF PASS at both levels. The outline and bump figures did
+  not change from T12.
+* A partition scan output whose net inside the partition runs from its
+  last flop to the pin sits at the 5 ps tolerance of the view check at FF.
 * Each partition starts at 56.9% after scan, above the plan's 55%, because
   the 54% outline leaves no more room once every top strip is at its minimum.
 * The block is about 73,450 cells after synthesis (T01, P02) against a

@@ -76,12 +76,14 @@ V4     Copies of the checkout with one fault each, section 7.
 V5     A copy of the bench with a probe on the commit handshake inside the
        design, run on r7_commit_resets with the sweep before and after
        the change of section 4.
-V6     The whole ``signoff run`` of the routed levels, P07 (rcx_port) and
-       T12 (weyburn_rcx), with the twelve bench cases: gatesim 24 of 24
-       items from random and all-ones starts at the top, crossings 6 of 6,
-       exceptions 3 of 3, and SIGNOFF PASS at both levels. With it, the
-       project's flat timing, scan flush, floorplan and four-state scripts
-       on the same databases.
+V6     The whole ``signoff run`` of both routed levels in run C03, a clean
+       ``make signoff`` of commit cceb662 that rebuilt P07 (rcx_port) and
+       T14 (weyburn_rcx), with the twelve bench cases and the aligned
+       trials: gatesim 24 of 24 items from random and all-ones starts at
+       the top, crossings 6 of 6, exceptions 3 of 3, and SIGNOFF PASS at
+       both levels, also with ``--release``. With it, the project's flat
+       timing, scan flush, floorplan and four-state scripts on the same
+       databases (the floorplan script with the chain search of dfcc7da).
 V7     The probe of V5 on the bench with the aligned trials of section 4,
        run on r7_commit_resets.
 V8     ``signoff run --only lock,design,bench,coverage,mutants`` on the
@@ -438,7 +440,7 @@ R7     r7_commit_resets (section 4), reset_edges,  V1 and V2 pass
        rcx_apb_monitor
 R8     r8_resets, reset_edges, rcx_stream_monitor  V1 and V2 pass
        and rcx_apb_monitor
-R9     flat timing script                          V6 pass, 262.5 ps at SS, skew 59.9 ps
+R9     flat timing script                          V6 pass, 259.1 ps at SS, skew 60.3 ps
 R10    signoff ir at both levels                   V6 pass, 0.46% in the partition and
                                                    0.86% at the top (worst rails)
 R11    synthesis and placement of both levels      56.9% after scan (P07), signs off

@@ -44,6 +44,7 @@ C01    both         layout, clean    be51189       as P07     0          as T11 
 C02    both         make signoff     be51189       as P07     0          as T12   0         0    as P07     as T12
 T13    weyburn_rcx  signoff, part    be51189       +188.4     0          +6.0     0         0    2,600      n/a
 T14    weyburn_rcx  signoff, part    be51189       +192.1     0          +5.2     0         0    2,593      n/a
+C03    both         make signoff     be51189       as P07     0          as T14   0         0    as P07     as T14
 =====  ===========  ===============  ============  =========  =========  =======  ========  ===  =========  =======
 
 Area and cells are synthesized figures for P01 and P02 and placed figures
@@ -73,3 +74,4 @@ The records are:
 * P07, rcx_port with its M7 straps re-placed, whole sign-off (p07_partition_signoff.rst)
 * T11 and T12, whole sign-off of the top on P07, C01, a clean clone of 5ddae39 built beside them, and C02, ``make signoff`` of a clean clone of 46ea5cf (t11_t12_top_signoff.rst, c02_make_signoff.txt)
 * T13 and T14, the top rebuilt on P07 with early output arcs and pin limits in both levels' views, checked against flat timing (t13_t14_views.rst, t14_check_views.txt)
+* C03, ``RECORD=1 make signoff`` of a clean clone of cceb662, which rebuilt P07 and T14 byte for byte, and the release runs on its databases (c03_make_signoff.txt, c03_power_report.txt, release_1_0.txt)

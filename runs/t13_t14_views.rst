@@ -70,19 +70,20 @@ The figures of the three runs are listed below. Flat timing is
 ``scripts/flat_timing.sh`` in mode func on the routed netlists and SPEFs of
 each top and P07.
 
-====================================  ==========  ==========  ==========
-Figure                                T12         T13         T14
-====================================  ==========  ==========  ==========
-check_views, figures over 5 ps, SS    129         11          0
-check_views, figures over 5 ps, FF    127         8           0
-largest difference, SS and FF (ps)    110, 63     -11, -15    -4.2, -5.0
-buffers of placement repair           422         772         764
-hold buffers, tree and global route   1,551       1,537       1,460
-flat setup at SS (ps)                 +173.8      n/a         +180.1
-flat hold at SS and FF (ps)           +32.6, +7.0 n/a, +10.7  +32.3, +6.9
-latest register at SS and FF (ps)     262.5, 191  n/a         259.1, 181.0
-skew at SS and FF (ps)                59.9, 56.2  n/a         60.3, 48.8
-====================================  ==========  ==========  ==========
+====================================  ============  ============  ============
+Figure                                T12           T13           T14
+====================================  ============  ============  ============
+check_views, figures over 5 ps, SS    129           11            0
+check_views, figures over 5 ps, FF    127           8             0
+largest difference, SS and FF (ps)    110, 63       -11, -15      -4.2, -5.0
+buffers of placement repair           422           772           764
+hold buffers, tree and global route   1,551         1,537         1,460
+top signoff setup and hold (ps)       +209.8, +9.0  +188.4, +6.0  +192.1, +5.2
+flat setup at SS (ps)                 +173.8        n/a           +180.1
+flat hold at SS and FF (ps)           +32.6, +7.0   n/a, +10.7    +32.3, +6.9
+latest register at SS and FF (ps)     262.5, 191.2  n/a, 189.7    259.1, 181.0
+skew at SS and FF (ps)                59.9, 56.2    n/a, 54.9     60.3, 48.8
+====================================  ============  ============  ============
 
 The check's tolerance stayed at 5 ps, and the largest FF difference sits at
 it. The views are written at a 20 ps input slew against the top's 0 to

@@ -106,9 +106,9 @@ the layout are `scripts/flat_timing.sh`, `scripts/power_ratio.sh` (inside
 `scripts/check_targets.tcl`, `scripts/check_floorplan.tcl`,
 `scripts/check_views.sh` and `scripts/fourstate.sh`; each has been seen to
 fail on a bad input (`--selftest` or the cases in `tests/cases/`).
-A clean clone of commit cceb662 passed `make ci` (`.ci/run`, empty HOME)
-with 19 passed, 0 failed, in about 28 minutes on the default 8 threads on a
-loaded machine.
+Clean clones of commits cceb662 and 859ec2d passed `make ci` (`.ci/run`,
+empty HOME) with 19 passed, 0 failed, in about 30 minutes each on the
+default 8 threads on a loaded machine.
 
 ## Layout of the repository
 

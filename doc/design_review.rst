@@ -12,7 +12,9 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards. A second reading of the plan added R14 to R17, and a review of the
 changed floorplan and clock plan (the 54% outline, SLVT trees, the DAC
 branch, the chain order after the tree and the 15 ps hold margin) added R18
-to R20. Each finding below
+to R20. ECO 1, which adds the register FRAME after release 1.0, was reviewed
+the same way from the requirements, the specification change and the ECO
+plan before its RTL patch, which added E1 to E10 (section 3). Each finding below
 gives its failing case, its severity, the fix that the specification now
 carries, and the bench run or flow run that covers it. Bench runs are named
 by their plusargs (``test=NAME``).
@@ -115,3 +117,47 @@ R19    The top needed no root delay buffer in T11 and T12, and the lead read
        27.8 ps flat at SS (top mean 217.6 ps, partitions 245.4 ps), with a
        skew of 59.9 ps.
 =====  =========================================================================
+
+3. ECO 1 findings
+=================
+
+The change that makes the frame index readable (Weyburn-RCX ECO 1 Notes) was
+reviewed before its RTL patch. Its findings and their cover are listed
+below.
+
+=====  =====================================================  ========  =====================================================  ==========================
+Id     Failing case                                           Severity  Fix                                                    Covered by
+=====  =====================================================  ========  =====================================================  ==========================
+E1     FRAME reads 0 after ``presetn`` until its first        medium    FRAME.VALID (bit 16), cleared by ``presetn`` and set   bench, first access after
+       refresh. A timed commit built from that read targets             by each refresh. Software reads FRAME until VALID is   ``presetn`` (section 4 of
+       frame 13 of a count near 30,000 and waits about                  1.                                                     the verification notes)
+       535 us with every staged write refused.
+E2     A load of the hold register during a clk_dsp reset     medium    The clk_dsp side neither loads nor raises the          bench, ``rst_dsp_n``
+       lands within 0.5 ns of the pclk load edge, so FRAME              acknowledge while its reset is asserted, stated in     stepped across a round,
+       can return a mix of two indices (0x7F00 for 0x7FFF).             the Datasheet, section 10.2, and in the RTL.           signoff crossings
+E3     The interface said that a clk_dsp reset after the      medium    Section 2 of the interface separates the two. A        bench, clk_dsp reset
+       write with GO makes the commit wait for the                      ``play_start`` restarts the count, and a clk_dsp       after a timed commit
+       restarted index, while sections 4.2 and 10.2 cancel              reset after GO cancels the commit.
+       it.
+E4     The ECO plan copied only D-pin cones, so the two new   medium    The plan copies the enable cone of each new gate,      signoff equiv on the ECO
+       clock gates and their enables were lost, and the                 hangs the gated flops on their gate, and equivalence   database, flow log of the
+       hold register would follow the counter in every                  compares the ECO's own netlist with the resynthesized  clock hook-up
+       cycle.                                                           patch.
+E5     The ECO had no bench change, so the new ID fails the   medium    The bench change is part of the patch, with the        signoff bench, coverage
+       old bench and FRAME goes untested, leaving its                   FRAME cases of the verification notes.                 and mutants of the ECO
+       mutants alive.                                                                                                          configuration
+E6     Repair on new nets only cannot add hold delay where    low       Each new endpoint on a released net first gets a       ECO log (branch buffers),
+       a new flop hangs on a released counter net.                      buffer of its own on that branch, and repair works     signoff hold of the ECO
+                                                                        there.
+E7     The plan made every new flop a scan flop, so the new   low       Both stages of each ``rcx_sync`` stay plain flops off  scan flush and crossings
+       synchronizers' first stages would join chains 7 and              the chains, as in release 1.0.                         on the ECO database
+       8.
+E8     The stated round (6 to 8 pclk), age (12 pclk), lag     low       Derived again from the handshake: a round of 6 pclk    bench, FRAME against the
+       (8 frames) and smallest k (13) do not follow from                cycles, an age under 9 pclk cycles, at most 6 frames   bench's own frame index
+       the handshake, and the wait was 987 us, not 986.                 and k = 11.
+E9     FRAME was cleared one pclk edge after STATUS showed    low       The FRAME read data is forced to zero in the same      bench, alternating FRAME
+       DSP_RESET, and the refresh bound after ``presetn``               cycles as DSP_RESET reads 1. The refresh bound after   and STATUS reads across
+       failed while ``rst_dsp_n`` was still low.                        ``presetn`` counts from the later release.             the rise
+E10    Software could not tell when FRAME shows a count       low       A FRAME read 9 pclk cycles after a read of RUNNING = 1 bench, timed commit after
+       restarted by ``play_start``.                                     shows the restarted count.                             ``play_start``
+=====  =====================================================  ========  =====================================================  ==========================

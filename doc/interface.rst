@@ -110,11 +110,16 @@ Offset    Name          Access  Fields
 0x004     COMMIT        W, R    [0] GO (W) or PENDING (R), [1] TIMED, [2] FLUSH
 0x008     STATUS        R       see below
 0x00C     COMMIT_FRAME  staged  [15:0] target frame index of a timed commit
+0x010     FRAME         R       [15:0] frame index, [16] VALID (release 1.1)
 0x040+4s  SLOT_CFG(s)   staged  [2:0] BAND, [11:8] CHANNEL (s = 0 to 7)
 0x080+4s  NCO_FREQ(s)   staged  [31:0] frequency word (s = 0 to 7)
 0x0C0+4p  GAIN(p)       staged  [15:0] gain (p = 0, 1), reset value 1024
-0x0FC     ID            R       0x5243_5801
+0x0FC     ID            R       0x5243_5802
 ========  ============  ======  ==============================================
+
+The low byte of ID is the revision. Release 1.0 reads 0x5243_5801 and has no
+FRAME register, so a read of 0x010 there ends with ``apb_pslverr``. Release
+1.1 reads 0x5243_5802.
 
 Every staged field resets to zero except GAIN. SLOT_EN bits 0 to 3 belong to
 port 0 and bits 4 to 7 to port 1. A write to COMMIT with GO set starts a
@@ -125,6 +130,40 @@ of the last commit that was started.
 PENDING is set at the edge that completes a write with GO. It clears when the
 handshake has finished and the acknowledge has returned to zero, when the
 pclk side sees DSP_RESET, and at ``presetn``.
+
+FRAME returns the frame index of the sequencer (Datasheet, section 3) in
+bits 15:0, as a copy held in the pclk domain, and VALID in bit 16. The copy
+is refreshed by a four-phase handshake that runs without pause, and every
+refresh loads all 16 bits from one clk_dsp edge, so a read never returns a
+mix of two indices. With the nominal clocks a round takes 6 pclk cycles, and
+a read returns a value that the frame counter held at a clk_dsp edge less
+than 9 pclk cycles (90 ns) before the pclk edge that ends the setup cycle of
+the read. While the clk_dsp domain is in reset the counter counts as zero.
+Because 90 ns is less than 6 frames, FRAME is at most 6 behind the counter,
+modulo 2^16, unless a ``play_start`` or a clk_dsp reset restarted the count
+within that window.
+
+VALID is 0 from ``presetn`` until the first refresh after it, and FRAME then
+reads 0 in bits 15:0. The first refresh comes within 9 pclk cycles after
+``presetn`` rises when the clk_dsp domain is out of reset, and otherwise
+within 9 pclk cycles after STATUS.DSP_RESET clears. A clk_dsp reset leaves
+VALID at 1, because zero is then the true count. In every read whose setup
+cycle sees STATUS.DSP_RESET at 1, FRAME reads 0 in bits 15:0, exactly as
+STATUS reads DSP_RESET.
+
+To time a commit, software reads FRAME until VALID is 1, writes COMMIT_FRAME
+with FRAME + k, and writes COMMIT with GO and TIMED set (0x3). With the three
+accesses back to back (no idle pclk cycle between them), k = 11 is the
+smallest step that always lands, and the commit then applies at the
+boundary of frame FRAME + k exactly. For every further D ns between the
+read and the COMMIT write, k grows by D / 15.06 rounded up. A larger k only
+waits longer. A ``play_start`` between the read and the target frame
+restarts the count, and the commit then waits for that index of the
+restarted count (section 4.4). A FRAME read whose setup cycle ends at least
+9 pclk cycles after the end of the setup cycle of a read that returned
+STATUS.RUNNING = 1 shows the restarted count. A clk_dsp reset after the
+write with GO cancels the commit (section 4.2). After a clk_dsp reset that
+ends before the write, software reads FRAME again once DSP_RESET reads 0.
 
 STATUS holds the bits below. PENDING is kept in the pclk domain. Every other
 bit comes from the clk_dsp domain through a synchronizer of its own and lags
@@ -159,7 +198,8 @@ Write to COMMIT with GO set          PENDING or        ``apb_pslverr``
                                      DSP_RESET set
 Write to COMMIT with GO clear        PENDING clear     no change
 Write to COMMIT with GO clear        PENDING set       ``apb_pslverr``
-Write to STATUS, ID or unmapped                        ``apb_pslverr``
+Write to STATUS, FRAME, ID or                          ``apb_pslverr``
+unmapped
 ===================================  ================  ========================
 
 An access that ends with ``apb_pslverr`` high changes nothing.
@@ -181,9 +221,12 @@ rst_dsp_n   ``s_axis_tready`` falls as soon as ``rst_dsp_n`` falls.
             ``dacN_valid``, ``dacN_i`` and ``dacN_q`` are zero and
             ``fifo_below_half`` is all high within 4 clk_dsp cycles.
             ``play_start`` has no effect. STATUS.DSP_RESET reads 1 within
-            3 pclk cycles, and APB keeps working.
+            3 pclk cycles, FRAME reads 0 in bits 15:0 while it does, and
+            APB keeps working.
 presetn     ``apb_pready`` falls as soon as ``presetn`` falls, and no access
             completes. The stream, playback and the DAC ports carry on.
+            FRAME reads 0 with VALID clear until its first refresh after
+            the reset.
 ==========  ===================================================================
 
 Each reset must stay low for a minimum time, which covers the logic listed
@@ -202,7 +245,7 @@ rst_dsp_n   4 pclk plus 8 clk_dsp   the clk_dsp synchronizer (2 cycles), its
                                     cycles and 1 pclk cycle
 presetn     6 pclk cycles (60 ns)   the pclk synchronizer and reset pipeline,
                                     and the clk_dsp side seeing the commit
-                                    request fall
+                                    and frame requests fall
 ==========  ======================  ===========================================
 
 A shorter reset is outside this description. A ``rst_dsp_n`` pulse that the
@@ -250,7 +293,14 @@ Commit reaching clk_dsp near a boundary        Applied at the first boundary
                                                request since the capture.
                                                Software cannot tell which
                                                frame that is and uses TIMED
-                                               for a known frame.
+                                               with a frame taken from FRAME
+                                               (section 2) for a known frame.
+                                               Release 1.0 has no FRAME and
+                                               leaves software to guess the
+                                               index from its own time base.
+Timed commit at FRAME + k                      Applied at the boundary of
+                                               frame FRAME + k when k meets
+                                               the rule of section 2.
 Timed commit whose frame has passed            Applied when the frame index
                                                next equals COMMIT_FRAME, up to
                                                65,536 frames later. PENDING
@@ -488,4 +538,16 @@ Read of STATUS during a clk_dsp reset          DSP_RESET reads 1 and the other
                                                0 once they have passed their
                                                synchronizers. PENDING reads 0
                                                once the commit is cancelled.
+Read of FRAME as the count restarts            Returns the old count or the
+                                               restarted one, each a whole
+                                               index, within the bound of
+                                               section 2. After 9 pclk cycles
+                                               only the restarted count is
+                                               returned.
+Read of FRAME in the pclk cycle it refreshes   Returns the value held in the
+                                               setup cycle, as for STATUS.
+Two reads of FRAME                             The second never returns an
+                                               index older than the first,
+                                               unless the count restarted or
+                                               a reset came between them.
 =============================================  ================================

@@ -365,8 +365,42 @@ and FLUSH keep the written values. Nothing is applied, because the clk_dsp
 reset cancels the commit. A write with GO that completes without an
 error therefore does not show that the commit will apply.
 
-The frame index has no defined phase between a clk_dsp reset and the first
-play_start after it, so a timed commit is meant for running playback.
+After a clk_dsp reset the frame counter starts at zero and runs, so the
+index is defined from the release on, and a play_start restarts it. Release
+1.1 makes the index readable in the register FRAME (Weyburn-RCX Interface,
+section 2), from which software picks COMMIT_FRAME. Release 1.0 has no such
+register, so there software can only estimate the index from its own time
+base.
+
+The pclk side keeps its copy of the index current with a four-phase
+handshake of its own that runs without pause. The pclk side raises the
+frame request whenever its synchronized frame acknowledge is low, and lowers
+it when the acknowledge is seen high. The clk_dsp side loads the frame
+counter into a hold register at the edge after its synchronized request
+rises and raises the acknowledge at the same edge, and lowers the
+acknowledge after the request falls. It neither loads nor raises the
+acknowledge while its reset is asserted. The pclk side loads the hold
+register into FRAME in the cycle in which it sees the acknowledge high while
+its request is still up, so the hold register changes only while the pclk
+side does not read it.
+
+With the nominal clocks the acknowledge changes 1.9 to 3.8 ns after a pclk
+edge and is sampled cleanly at the next one, so a round takes exactly 6 pclk
+cycles. A loaded value is at most 28.1 ns old, and the copy is replaced every
+60 ns, which gives the age of less than 9 pclk cycles (88.1 ns) that the
+interface states. A back-to-back COMMIT write completes 50 ns after the
+read's setup edge, the request is captured within 3 clk_dsp cycles and is
+due 4 cycles later, at 56.7 ns. The frame counter has then passed at most
+FRAME + 6, and frame FRAME + 11 starts at least 60.2 ns after the read, so
+k = 11 lands and k = 10 can miss.
+
+The hold register has no reset, and its gate opens only for a load, so it
+stays still through a clk_dsp reset while the pclk side may still load it
+from an acknowledge seen before the reset. Its contents are read only after
+a load. The pclk copy is cleared by ``presetn`` and while STATUS.DSP_RESET
+reads 1, and its read data is forced to zero in the same cycles as
+DSP_RESET reads 1. VALID is cleared by ``presetn`` alone and set by each
+load.
 
 10.3 Playback control
 ---------------------
@@ -410,20 +444,26 @@ during reset. It therefore opens at least 15 cycles before the port's first
 frame reaches the partition, and it closes only once the partition holds no
 valid frame. Inside rcx_port a gate per slot mixer opens while its slot is
 enabled, while the slot pipeline holds a valid sample, and during reset.
-The top's registers outside the frame counter and the synchronizers are
-behind gates too. Every gate is the ASAP7 integrated clock gate, with SE
+The top's registers outside the frame counter, the synchronizers and the
+two flops of the frame handshake are behind gates too. Every gate is the ASAP7 integrated clock gate, with SE
 driven by ``scan_en``.
 
 11.2 Crossings
 --------------
 
-Five signals cross between pclk and clk_dsp:
+The signals below cross between pclk and clk_dsp. The frame index and its
+handshake are new in release 1.1.
 
 * the commit request, through a two-stage synchronizer into clk_dsp,
 * the acknowledge, through a two-stage synchronizer into pclk,
 * the staged configuration bus, held stable while the request is high and
   read only when the synchronized request has risen,
 * the status bits to pclk, one synchronizer per independent bit,
+* the frame request and frame acknowledge, each through a two-stage
+  synchronizer,
+* the frame index hold register, held stable while the frame acknowledge is
+  high and loaded into pclk only when the synchronized acknowledge is high
+  and the request still up,
 * the two resets, each through ``rcx_reset_sync``.
 
 11.3 Resets
@@ -435,7 +475,9 @@ flops, and then passed through two further flops of its domain before it
 drives any synchronous reset or gate enable, so assertion at the logic is
 clocked and timed too. Flops use a synchronous reset because the ASAP7 scan
 flop has none. Every clock-gate enable is forced on while its domain's reset
-is asserted, so flops behind a gate see their reset. Registers whose contents
+is asserted, so flops behind a gate see their reset. The gate of the frame
+index hold register is the one exception (section 10.2), because that
+register has no reset. Registers whose contents
 are masked by a valid bit have no reset. In test_mode the reset
 synchronizers are bypassed.
 
@@ -598,3 +640,9 @@ partition's worst hold 4.3 ps below its own run.
 The RTL is frozen at commit be51189. A later change to it needs a reason
 from a report, a review or a failing test, which its commit and the run
 records give.
+
+Release 1.0 is the frozen RTL. Release 1.1 is release 1.0 with ECO 1, which
+adds the register FRAME (section 10.2) and the revision 0x02 in ID. It
+changes the top level only, as a patch on a copy of the frozen sources and a
+scripted change of the routed top (Weyburn-RCX ECO 1 notes). The sections
+above describe release 1.1, and each says what release 1.0 lacks.

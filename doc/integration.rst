@@ -221,7 +221,8 @@ A commit carries the whole staged set, and the set keeps its values, so only
 changed registers need writing. Playback is started as follows.
 
 1. Release both resets after their minimum lengths and wait until
-   STATUS.DSP_RESET reads 0. ID reads 0x5243_5801.
+   STATUS.DSP_RESET reads 0. ID reads 0x5243_5802 (release 1.1) or
+   0x5243_5801 (release 1.0).
 2. Write SLOT_CFG, NCO_FREQ and GAIN, and CTRL with PORT_EN and SLOT_EN.
 3. Write COMMIT with GO set (0x1) and poll COMMIT until PENDING reads 0.
 4. Let the DMA preload every band until its flag falls (section 9).
@@ -237,17 +238,26 @@ changed registers need writing. Playback is started as follows.
 An untimed commit applies at the first frame boundary after it reaches the
 clk_dsp side, and software cannot tell which frame that is. A change that
 must land on a known frame is written with COMMIT_FRAME set to the target
-frame index, followed by COMMIT with GO and TIMED set (0x3). The index cannot
-be read over APB, so software derives its target from the time of
-``play_start`` and the frame timing of the Datasheet, section 3. A frame lasts
+frame index, followed by COMMIT with GO and TIMED set (0x3). A frame lasts
 16 clk_dsp cycles (15.06 ns), and the index wraps every 65,536 frames
 (987 us).
 
-The request takes up to one pclk cycle to leave the register, two clk_dsp
+In release 1.1 software reads the index in FRAME. It reads FRAME until
+VALID is 1, writes COMMIT_FRAME with FRAME + 11 and then COMMIT with 0x3,
+the three accesses back to back, and the change applies at the boundary of
+frame FRAME + 11 exactly. Each further 15.06 ns between the read and the
+COMMIT write adds one frame to the step (Weyburn-RCX Interface, section 2).
+After a ``play_start``, FRAME shows the restarted count from the read that
+starts 9 pclk cycles after a read of STATUS.RUNNING = 1.
+
+Release 1.0 has no FRAME, so software derives its target there from the
+time of ``play_start`` and the frame timing of the Datasheet, section 3. The
+request takes up to one pclk cycle to leave the register, two clk_dsp
 synchronizer stages and four steady cycles, about two frames in all, so a
-target at least four frames ahead is safe. A timed commit that misses its
-frame applies only after the next wrap. Until then PENDING stays set and every
-staged write is refused, and only a reset cancels the commit.
+target at least four frames ahead of its own estimate is safe. In both
+releases a timed commit that misses its frame applies only after the next
+wrap. Until then PENDING stays set and every staged write is refused, and
+only a reset cancels the commit.
 
 Playback is stopped by clearing CTRL.ARM and committing. Frames before the
 boundary where the commit applies still leave both ports, and STATUS.RUNNING
@@ -379,4 +389,5 @@ The limits below stand at this checkout.
   as not applicable and traces metal and vias to the cells' pins.
 * A word for a full band stalls every band (section 9), and a timed commit
   that misses its frame holds PENDING for a whole wrap of the frame index
-  (section 8.2).
+  (section 8.2). Release 1.1 gives software the index in FRAME, so only a
+  late commit or a restart between the read and the target frame misses.

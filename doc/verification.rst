@@ -93,6 +93,13 @@ V8     ``signoff run --only lock,design,bench,coverage,mutants`` on the
 V9     The mutant builds of the sign-off draw, rebuilt with a copy of the
        bench that prints internal signals, each case run with and without
        the mutant of section 7 that it concerns.
+V10    ``signoff run signoff/weyburn_rcx_eco1.toml --only
+       lock,design,bench,coverage,mutants -j 5`` on the patched copy that
+       ``make eco_src`` writes (release 1.1), as CI runs it. Twelve bench
+       runs, each ending in BENCH PASS, coverage of all 1,032 lines and 273
+       branches, 30 of 30 mutants (one replaced as equivalent) and 19 of 20
+       in control logic caught.
+V11    Copies of the release 1.1 bench with one fault each, section 9.
 =====  ====================================================================
 
 r7_commit_resets now runs about 1.55 million clk_dsp cycles, against
@@ -454,10 +461,102 @@ R17    r7_commit_resets, and STA of the reset      bench V1 pass, STA in V6 pass
        pipeline
 =====  ==========================================  ======================================
 
-9. Not shown
-============
+9. Release 1.1
+==============
+
+Release 1.1 adds the register FRAME. Its checks stand in the bench of the
+patched copy (``eco/eco1.patch``), which release 1.0 does not run. The bench
+keeps its twelve runs and takes 21.0 s in all.
+
+Release 1.1 is checked against the register FRAME of the Weyburn-RCX
+Interface, section 2, and the frame handshake of the Weyburn-RCX Replay
+Crossbar Datasheet, section 10.2. The testbench keeps its own model of the
+frame counter. A count starts at each accepted ``play_start``, with frame 0
+in cycle S = 2 after the sampling edge, and at each ``rst_dsp_n``, where it
+reads 0 until frame 0 starts within 8 cycles of the release. Every FRAME read
+is judged against the clk_dsp edges less than 90 ns before the pclk edge that
+ends its setup cycle, or for an access that waited on ``apb_pready``, the
+edge at which it rose. The read must return an index that the model held
+there, at most 6 frames behind the counter, and never older than the read
+before it within one count. It returns 0 while STATUS.DSP_RESET is set in its
+setup cycle, taken as from the third pclk edge after ``rst_dsp_n`` falls to
+the first edge after it rises. VALID is 0 from ``presetn`` until the first
+refresh, is due 90 ns after ``presetn`` rises or after the clk_dsp domain is
+out of reset, and never clears without ``presetn``. The case files still
+carry the release 1.0 ID, so an ID read in a case file is compared with
+0x5243_5802.
+
+The FRAME checks and the runs that hold them are listed below.
+
+=================  ==========================================================
+Run                FRAME checks
+=================  ==========================================================
+r7_commit_resets   ID reads 0x5243_5802. FRAME reads at 0x010 and 0x013
+                   without ``apb_pslverr``. Writes to FRAME end with
+                   ``apb_pslverr`` and change no register.
+idle               Reads of the stopped count from the ``rst_dsp_n``
+                   release, and a timed ARM at FRAME + 11 with
+                   ``play_start`` held high, which starts playback at the
+                   boundary. Reads back to back across the carries into
+                   0x0100, 0x0200 and so on to 0x8000.
+r1_channels        Timed commits at FRAME + 11 with the three accesses back
+                   to back, which switch port 1 on or off. Its first or last
+                   valid sample must fall exactly in cycle L + 16F. The read
+                   starts at each of the 96 pairs of frame cycle and pclk
+                   cycle of the 6-cycle round. With 1 to 3 idle pclk cycles
+                   k becomes 12, 13 and 13, at all 16 frame cycles.
+r3_restart         Reads across the carry into 0x0100 and a ``play_start``
+                   that is ignored while running. 13 restarts with
+                   ``play_start`` stepped by 5 clk_dsp cycles over a round,
+                   with reads back to back across each. A read whose setup
+                   ends 90 ns after a read of RUNNING = 1 must show the
+                   restarted count alone.
+r8_resets          STATUS and FRAME read in turn while ``rst_dsp_n`` falls
+                   at 10 steps across a pclk cycle. First accesses after
+                   both resets, ``rst_dsp_n`` alone, ``presetn`` alone, and
+                   both with ``presetn`` released first, where VALID must
+                   read 0 until the clk_dsp domain leaves reset. A timed
+                   commit built from the first VALID read lands at its
+                   boundary in each case. ``rst_dsp_n`` 1 to 116 ns after
+                   the write with GO of a timed commit clears PENDING, and
+                   nothing applies in the next count.
+reset_edges        ``rst_dsp_n`` at 64 steps of one clk_dsp cycle over a
+                   round, and ``presetn`` and both resets at 24 steps of
+                   2.5 ns, each at its minimum length from a round start
+                   fixed by a ``presetn`` release, with STATUS and FRAME
+                   read in turn throughout.
+=================  ==========================================================
+
+The counter's first frame after a ``rst_dsp_n`` release cannot be placed to
+the cycle at the ports, so the model allows it anywhere from 1 to 9 cycles
+after the release, and the timed starts from a stopped count are judged in
+that window. The index wrap from 0xFFFF to 0 takes 65,536 frames (987 us)
+and is not run. STATUS.DSP_RESET just after the release is judged from the
+synchronizer depth, because reads 20 ns apart cannot bracket it.
+
+Each FRAME check was seen to fail once, in copies of the bench with one
+fault each (V11): the old ID, a lag bound of 2 frames, the forced zero
+inverted, k - 1 expected in r1_channels, the bench's count not restarted in
+r3_restart, its origin moved by 16 cycles, the backwards test inverted,
+VALID due after 20 ns, the VALID = 0 rule inverted, the DSP_RESET bound
+inverted, the timed start window moved by one frame, and the reset left
+out of the commit-cancel trials. Every copy failed with the message of its
+own check.
+
+In V10 the benches catch 30 of 30 mutants and 19 of 20 in control logic.
+The draw reaches the new logic three times (the frame request, the enable of
+the hold register's gate and ``apb_pslverr``), and all three are caught.
+The one survivor, number 109, is the reset term of the flag gate enable,
+the same mutant as number 108 of release 1.0 (section 7).
+
+10. Not shown
+=============
 
 The items below were not shown by the runs of this document.
+
+* For release 1.1, the wrap of FRAME from 0xFFFF to 0 and a timed commit
+  across it (65,536 frames, 987 us), and a timed commit at FRAME + 10,
+  which the specification says can miss.
 
 * A reset alone at its minimum length from a random start. The bench asserts
   both resets at power-up, and while one domain still holds random state the

@@ -39,6 +39,8 @@ step tables        bash -c 'python3 model/gen_tables.py build/ci/rcx_tables_pkg.
 # ----------------------------------------------------------------------------
 step bench_top     signoff run signoff/weyburn_rcx.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/signoff_top
 step bench_port    signoff run signoff/rcx_port.toml --only lock,design,bench,coverage -j "$threads" --out build/ci/signoff_port
+step eco_src      make eco_src
+step bench_eco1    signoff run signoff/weyburn_rcx_eco1.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/signoff_eco1
 step fourstate     bash scripts/fourstate.sh --elaborated
 step fourstate_selftest bash scripts/fourstate.sh --selftest
 

@@ -1,0 +1,127 @@
+.. ============================================================================
+.. eco.rst  ECO 1 on release 1.0: frame index register
+.. ============================================================================
+
+=========================
+Weyburn-RCX ECO 1 Notes
+=========================
+
+1. Change
+=========
+
+ECO 1 makes the frame index of the sequencer readable over APB in the
+register FRAME at offset 0x010, and raises the revision in the low byte of
+ID from 0x01 to 0x02. Timed commits need a target frame index, and release
+1.0 gives software no way to read it, so a timed commit whose frame has
+passed waits up to 65,536 frames (about 987 us) with PENDING set while every
+staged write is refused. The behaviour of FRAME is given in the Weyburn-RCX
+Interface, section 2, and its handshake in the Weyburn-RCX Replay Crossbar
+Datasheet, section 10.2. Release 1.1 is release 1.0 with this ECO.
+
+The change is made as an ECO on the routed top database of release 1.0. The
+partition rcx_port, its GDS, LEF and views stay those of release 1.0, and so
+do every top port and pin shape, the pin order, the outline, the macros and
+the power grid. The frozen RTL, flow scripts and sign-off configurations
+stay as they are, so ``make layout`` still rebuilds release 1.0 and its
+sign-off configuration still passes on it.
+
+2. Logic
+========
+
+The RTL change is the patch ``eco/eco1.patch``, which make applies to a copy
+of the sources in ``build/eco1/src``. It touches the top level only.
+
+The registers that the patch adds or changes are listed below.
+
+==========================================  ========  =====  ===============================================
+Register                                    Clock     Bits   Function
+==========================================  ========  =====  ===============================================
+u_sequencer.frame_hold                      clk_dsp   16     frame index loaded for the pclk side
+u_sequencer.frame_acknowledge               clk_dsp   1      frame handshake acknowledge
+u_sequencer.u_frame_request_sync            clk_dsp   2      frame request synchronizer
+u_regs.frame_request                        pclk      1      frame handshake request
+u_regs.frame_value                          pclk      16     FRAME read value
+u_regs.frame_valid                          pclk      1      FRAME.VALID
+u_regs.u_frame_acknowledge_sync             pclk      2      frame acknowledge synchronizer
+u_regs.apb_prdata[16:0], u_regs.apb_pslverr pclk      18     read decode of FRAME and the new ID
+==========================================  ========  =====  ===============================================
+
+frame_hold sits behind a clock gate of its own (u_sequencer.
+u_frame_hold_clock_gate), opened only by a load, and frame_value with
+frame_valid behind a gate (u_regs.u_frame_clock_gate) opened by a load, by
+DSP_RESET and by the pclk reset. The two handshake flops run on the ungated
+clock, as the synchronizers do, because they change in every round. Both
+stages of the two synchronizers stay plain flops, off the chains, as every
+``rcx_sync`` is in release 1.0.
+
+The new crossing from frame_hold to frame_value gets the bound that the
+staged configuration bus has, ``set_max_delay 941`` with no hold check, in a
+patched copy of both mode SDCs. The reason is the same: the source is held
+from the acknowledge until well after the load, which comes at least two
+pclk edges after the acknowledge rises. The request and acknowledge reach
+first stages named ``sync_stage1`` and fall under the existing bounds.
+
+3. Physical ECO
+===============
+
+The ECO is a scripted stage on the routed top database of release 1.0
+(T14's ``6_final.odb`` as ``make layout`` writes it). The patched RTL is
+synthesized with the top's own settings into the variant eco1, and the
+stage takes from that netlist only what changed. It runs in three sessions.
+
+1. ``flow/eco1/cones.tcl`` reads the new netlist and writes, for every
+   register and clock gate that the patch adds or changes, the fan-in cone
+   of each of its inputs (D, and the enable of a gate) down to registers,
+   ports and partition pins.
+2. ``flow/eco1/eco.tcl`` reads the released database and the cones. A net is
+   named by what drives it: a port, a register pin, or a gate function over
+   the names of its inputs, with buffers passed through and drive strength
+   and Vt left out. Register names match between the two netlists, while
+   gate and net names do not, so a cone net whose name exists in the
+   database is taken from there and the copy stops. A register that the
+   database lacks is added, and one that it has is rewired only at the
+   pins whose cone name differs. The old cones of rewired pins are swept
+   until every remaining gate drives something.
+3. The new cells are placed at the mean of their neighbours, legalized with
+   every released cell locked, and hung on the tree: each new clock gate
+   and ungated flop on the nearest leaf net of its clock, the gated flops on
+   their own gate. The new scan flops are stitched into the released chain
+   link of their clock nearest to them, and the synchronizer flops stay
+   plain. Each new endpoint on a released net gets a buffer of its own on
+   that branch, and hold and slew are repaired with the released nets
+   marked dont_touch, at placement and again at the incremental global
+   route. The global route is written as ``eco1_grt.odb`` and judged there.
+4. ``flow/eco1/route.tcl`` routes in detail from that global route, fills
+   and writes ``5_route.odb`` of the variant eco1, and the flow's own final
+   stage writes the database, netlist, SPEF and GDS of the ECO.
+
+Synthesis of the patched module restructures the whole read decode of
+u_regs, so the cones of ``apb_prdata[16:0]`` and ``apb_pslverr`` find few of
+their gates in the database. The ECO adds 433 cells from the new netlist
+(41 registers and clock gates, 392 gates) and removes 304 gates of the old
+read decode, which ``make eco_frozen`` names in the frozen table of the
+sign-off configuration.
+
+``make eco`` runs the three sessions after ``make layout``, ``make eco_grt``
+stops at the global route, and ``make signoff`` builds release 1.0, then
+the ECO, and signs off all three configurations.
+
+4. Sign-off
+===========
+
+``signoff/weyburn_rcx_eco1.toml`` includes the same locked limits as the
+top. Its design is the patched copy, its ``files.synth`` the resynthesized
+patched netlist. Equivalence compares the netlist that the ECO database
+gives with that netlist, register by register and clock gate by clock gate,
+and the RTL comparison compares it with the patched RTL.
+Its [frozen] table starts from the released database and keeps ports, pins,
+pin order, outline and placement, with each released cell that the patch
+removes named with its reason. Its own goals bound the cells added, the
+cells moved and the nets rerouted, and keep the setup and hold slack of the
+released paths. Its [[rebuilt]] entries compare the hand-off views of
+release 1.1, which stand beside those of release 1.0.
+
+The project's own checks run on the ECO database too: flat timing of both
+levels, the scan flush, the four-state run, the targets (SLVT share and
+gated flops), the power ratios, the views against flat timing and the
+floorplan check.

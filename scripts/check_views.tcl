@@ -139,7 +139,7 @@ if {$side eq "flat"} {
 # View side
 # ----------------------------------------------------------------------------
 set view    [view_setting VIEW_LIBERTY ""]
-set netlist [view_setting VIEW_NETLIST build/weyburn_rcx/results/asap7/weyburn_rcx/base/6_final.v]
+set netlist [view_setting VIEW_NETLIST [view_setting TOP_RESULTS build/weyburn_rcx/results/asap7/weyburn_rcx/base]/6_final.v]
 foreach path [list $view $netlist $flat_table] {
   if {![file readable $path]} {
     cannot_run "$path not found"

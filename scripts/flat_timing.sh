@@ -20,7 +20,7 @@ done
 [ ${#corners[@]} -gt 0 ] || corners=(slow fast)
 
 threads=${FLAT_TIMING_THREADS:-2}
-out=build/flat_timing
+out=${FLAT_TIMING_OUT:-build/flat_timing}
 mkdir -p "$out"
 
 command -v sta >/dev/null || { echo "FAIL flat_timing: sta not found"; exit 2; }

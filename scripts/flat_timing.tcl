@@ -78,7 +78,7 @@ read_liberty [input_file $lib_dir/fakeram_256x64.lib]
 # ----------------------------------------------------------------------------
 # Netlists and parasitics
 # ----------------------------------------------------------------------------
-set top_results  build/weyburn_rcx/results/asap7/weyburn_rcx/base
+set top_results  [setting TOP_RESULTS build/weyburn_rcx/results/asap7/weyburn_rcx/base]
 set port_results build/rcx_port/results/asap7/rcx_port/base
 set top_netlist  [input_file [setting FLAT_TOP_NETLIST  $top_results/6_final.v]]
 set port_netlist [input_file [setting FLAT_PORT_NETLIST $port_results/6_final.v]]
@@ -174,7 +174,7 @@ verdict [expr {[llength $unannotated] == 0 && [llength $partial] == 0}] annotati
 # The SDC sets its port delays against the mean register arrival of the
 # built tree, which needs the parasitics read first.
 set ::clock_tree_built 1
-read_sdc [input_file [setting FLAT_SDC constraints/weyburn_rcx.$mode.sdc]]
+read_sdc [input_file [setting FLAT_SDC [setting CONSTRAINTS_DIR constraints]/weyburn_rcx.$mode.sdc]]
 set_propagated_clock [all_clocks]
 
 # OpenSTA passes no clock edge through a gate whose SE pin is held at 1, so

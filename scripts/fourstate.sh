@@ -13,7 +13,7 @@ case "${1:-}" in
   *)            echo "FAIL fourstate: unknown option $1 (use --elaborated or --selftest)"; exit 2 ;;
 esac
 
-out=build/own_checks/fourstate/$mode
+out=${FOURSTATE_OUT:-build/own_checks/fourstate}/$mode
 mkdir -p "$out"
 
 fail() {
@@ -30,6 +30,12 @@ done
 
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
   || fail "cannot read the file list from design.json"
+
+# A patched copy of the RTL keeps the file names of rtl/.
+if [ -n "${FOURSTATE_RTL:-}" ]; then
+  rtl=$(for file in $rtl; do printf '%s ' "$FOURSTATE_RTL/$(basename "$file")"; done)
+fi
+
 models="tb/models/fakeram_256x64.sv tb/models/asap7_cells.sv"
 bench=tb/fourstate/tb_fourstate.sv
 stub=tests/cases/fourstate_dac1_x.sv

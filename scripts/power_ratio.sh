@@ -13,7 +13,7 @@ case "${1:-}" in
 esac
 
 threads=${POWER_THREADS:-3}
-out=build/power_ratio
+out=${POWER_RATIO_OUT:-build/power_ratio}
 started=$SECONDS
 
 cannot_run() {
@@ -29,13 +29,13 @@ for tool in yosys verilator sta python3 make timeout; do
 done
 [ -n "${FLOW_HOME:-}" ] || cannot_run "FLOW_HOME is not set"
 
-top_results=build/weyburn_rcx/results/asap7/weyburn_rcx/base
+top_results=${TOP_RESULTS:-build/weyburn_rcx/results/asap7/weyburn_rcx/base}
 port_results=build/rcx_port/results/asap7/rcx_port/base
 top_netlist=$top_results/6_final.v
 top_spef=$top_results/6_final.spef
 port_netlist=$port_results/6_final.v
 port_spef=$port_results/6_final.spef
-sdc=constraints/weyburn_rcx.func.sdc
+sdc=${CONSTRAINTS_DIR:-constraints}/weyburn_rcx.func.sdc
 cell_models="tb/models/asap7_cells.sv tb/models/fakeram_256x64.sv"
 bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
   || cannot_run "cannot read the bench files from design.json"

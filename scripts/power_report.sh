@@ -37,9 +37,9 @@ out=$(cd "$out" && pwd)
 # ----------------------------------------------------------------------------
 command -v python3 >/dev/null || cannot_run "python3 not found"
 
-top_results=build/weyburn_rcx/results/asap7/weyburn_rcx/base
+top_results=${TOP_RESULTS:-build/weyburn_rcx/results/asap7/weyburn_rcx/base}
 port_results=build/rcx_port/results/asap7/rcx_port/base
-top_signoff=build/signoff/weyburn_rcx
+top_signoff=${TOP_SIGNOFF:-build/signoff/weyburn_rcx}
 port_signoff=build/signoff/rcx_port
 
 for file in $top_results/6_final.odb $top_results/6_final.v $top_results/6_final.spef \
@@ -67,9 +67,19 @@ if [ $measure -eq 1 ]; then
   ln -s "$PWD/build/rcx_port" "$tree/build/rcx_port"
   ln -s "$out/ratio" "$tree/build/power_ratio"
 
+  # The tree's build folder holds nothing else, so other results and
+  # constraints are passed by their full paths.
+  settings=(-u POWER_RATIO_OUT)
+  if [ -n "${TOP_RESULTS:-}" ]; then
+    settings+=(TOP_RESULTS="$(realpath -e "$TOP_RESULTS")") || cannot_run "$TOP_RESULTS not found"
+  fi
+  if [ -n "${CONSTRAINTS_DIR:-}" ]; then
+    settings+=(CONSTRAINTS_DIR="$(realpath -e "$CONSTRAINTS_DIR")") || cannot_run "$CONSTRAINTS_DIR not found"
+  fi
+
   # Exit status 1 is a failed ratio or annotation, which the report shows.
   # Status 2 means that nothing was measured.
-  bash "$tree/scripts/power_ratio.sh" 2>&1 | tee "$out/power_ratio.log"
+  env "${settings[@]}" bash "$tree/scripts/power_ratio.sh" 2>&1 | tee "$out/power_ratio.log"
   status=${PIPESTATUS[0]}
   [ "$status" -le 1 ] || cannot_run "power_ratio.sh measured nothing (status $status), see $out/power_ratio.log"
 fi

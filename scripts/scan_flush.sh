@@ -21,8 +21,9 @@ netlists=("$@")
 
 threads=${SCAN_FLUSH_THREADS:-4}
 flush_tool=scripts/scan/flush.py
-out=build/scan_work/flush/$top
-[ $selftest -eq 1 ] && out=build/scan_work/flush/${top}_selftest
+work=${SCAN_FLUSH_OUT:-build/scan_work/flush}
+out=$work/$top
+[ $selftest -eq 1 ] && out=$work/${top}_selftest
 
 cannot_run() {
   echo "FAIL scan_flush $top: $*"

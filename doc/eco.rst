@@ -67,7 +67,7 @@ first stages named ``sync_stage1`` and fall under the existing bounds.
 The ECO is a scripted stage on the routed top database of release 1.0
 (T14's ``6_final.odb`` as ``make layout`` writes it). The patched RTL is
 synthesized with the top's own settings into the variant eco1, and the
-stage takes from that netlist only what changed. It runs in three sessions.
+stage takes from that netlist only what changed. It runs in three sessions, the second of which edits, places and repairs.
 
 1. ``flow/eco1/cones.tcl`` reads the new netlist and writes, for every
    register and clock gate that the patch adds or changes, the fan-in cone
@@ -83,9 +83,11 @@ stage takes from that netlist only what changed. It runs in three sessions.
    pins whose cone name differs. The old cones of rewired pins are swept
    until every remaining gate drives something.
 3. The new cells are placed at the mean of their neighbours, legalized with
-   every released cell locked, and hung on the tree: each new clock gate
-   and ungated flop on the nearest leaf net of its clock, the gated flops on
-   their own gate. The new scan flops are stitched into the released chain
+   every released cell locked, and hung on the tree. Each new clock gate
+   and ungated flop goes on an existing leaf net of its clock whose driver
+   lies within 40 um, the one whose released flops have the most hold slack,
+   because the added load delays every flop on that leaf by a few ps. The
+   gated flops hang on their own gate. The new scan flops are stitched into the released chain
    link of their clock nearest to them, and the synchronizer flops stay
    plain. Each new endpoint on a released net gets a buffer of its own on
    that branch, and hold and slew are repaired with the released nets

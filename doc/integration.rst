@@ -30,6 +30,15 @@ integration reads (LEF, both Liberty views and both SDCs) are committed in
 views that ``make handoff`` writes again. The netlist is 8.6 MB and is not
 committed.
 
+Release 1.1 is release 1.0 with ECO 1 (Weyburn-RCX ECO 1 Notes), which adds
+the register FRAME in the top level only. ``make eco`` builds it on the
+routed top of release 1.0, and ``make eco_handoff`` writes its views into
+``build/handoff_eco1/``, with the text views committed in ``views/eco1/``
+beside those of release 1.0. Its LEF equals release 1.0's below the header
+line (``make eco_check_views``), so every pin, the outline and the grid
+stand as they were, and the partition and its views are those of release
+1.0.
+
 The hand-off views are listed below.
 
 ==========================  ==================================================

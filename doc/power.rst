@@ -127,6 +127,12 @@ partition over its own M7 pin shapes, 39 on each net. The 2.5% per
 rail is shared as 2.0% for the top and 0.5% for rcx_port, and the drops of
 the two levels add.
 
+The specification takes each SRAM as 0.8 mW spread over the macro. The ir
+check instead adds that 0.8 mW to the 2.99 mW of the SRAM Liberty's own
+figure, so each SRAM draws 3.79 mW in it, 30.31 mW for the eight. The
+drops below are therefore larger than the specification's case would give,
+and the check that they pass is stricter than the specification.
+
 The drop of each level and rail is given below.
 
 ====  ===========  ===  =====  =====  =====  ========  ========
@@ -155,10 +161,9 @@ VSS   u_port1    1.23                      2.90                   4.13     0.590
 ====  =========  ========================  =====================  =======  =====
 
 The top's ir run carries 69.88 mW. Each partition counts with the 18.50 mW
-of its own run, and the eight SRAMs with 30.31 mW, 3.79 mW each, because
-signoff adds the 0.8 mW of the limits to the SRAM Liberty's own figure. The
-SRAM currents are therefore above the specification's and rest on the
-typical-only model, so the top's drop is an estimate on the safe side.
+of its own run, and the eight SRAMs with 30.31 mW as given above. The SRAM
+currents rest on the typical-only model, so the top's drop is an estimate
+on the safe side.
 
 7. Worst instances
 ==================

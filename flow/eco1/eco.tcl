@@ -618,6 +618,65 @@ dict for {name inst} $created {
 puts "ECO inputs moved to a nearer buffered copy: $repicked"
 
 # ----------------------------------------------------------------------------
+# Legal places
+# ----------------------------------------------------------------------------
+# Released cells are locked, so only new cells move, and get their state
+# back afterwards.
+proc legalize {} {
+  global block released
+  foreach inst [$block getInsts] {
+    if {[dict exists $released [$inst getName]] && [$inst isPlaced]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[dict exists $released [$inst getName]]} {
+      $inst setPlacementStatus [dict get $released [$inst getName]]
+    }
+  }
+}
+
+if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+legalize
+
+set moved 0
+dict for {name inst} $created {
+  lassign [dict get $place $name] x y
+  lassign [center $inst] cx cy
+  set far [expr {(abs($cx - $x) + abs($cy - $y)) / 1000.0}]
+  if {$far > $moved} {
+    set moved $far
+  }
+}
+puts "ECO placement: largest move from the first place $moved um"
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+# The constraints are read once the new cells exist, because the crossing
+# bounds find their registers by name, and with the built tree, because the
+# port budgets count from the mean register arrival.
+proc sta_pin {iterm} {
+  set cell [get_cells [[$iterm getInst] getName]]
+  foreach pin [get_pins -of_objects $cell] {
+    if {[sta::sta_to_db_pin $pin] eq $iterm} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
 # A leaf net of a clock is one that reaches its port through buffers and
@@ -654,34 +713,73 @@ foreach inst [$block getInsts] {
   dict set leaf_nets [$net getName] [list $net [clock_root $net]]
 }
 
-foreach sink $clock_sinks {
-  lassign $sink inst pin port
-  lassign [center $inst] x y
-  set best     "NULL"
-  set best_far 0
+# A new sink on a released leaf net would add load and wire to it, which
+# delays every released flop there by a few ps and slows its clock edges
+# (E03: hold -4.0 ps at FF on a released scan hop, clock slew 64.1 ps at TT
+# against 60). The new sinks of each clock therefore get a leaf buffer of
+# their own, beside the nearest released leaf buffer of that clock and of
+# the same cell, driven from the same net, so the tree keeps its depth and
+# the released leaf nets keep their loads.
+set leaf_serial 0
+foreach port $clock_ports {
+  set sinks {}
+  foreach sink $clock_sinks {
+    lassign $sink inst pin sink_port
+    if {$sink_port eq $port} {
+      lappend sinks [list $inst $pin]
+    }
+  }
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set points {}
+  foreach sink $sinks {
+    lappend points [center [lindex $sink 0]]
+  }
+  lassign [mean $points] x y
+
+  set nearest     "NULL"
+  set nearest_far 0
   dict for {name entry} $leaf_nets {
     lassign $entry net root
     if {$root ne $port} {
       continue
     }
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [center [$iterm getInst]] driver_x driver_y
-        set far [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$best eq "NULL" || $far < $best_far} {
-          set best     $net
-          set best_far $far
-        }
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [center [$iterm getInst]] driver_x driver_y
+      set far [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$nearest eq "NULL" || $far < $nearest_far} {
+        set nearest     [$iterm getInst]
+        set nearest_far $far
       }
     }
   }
-  if {$best eq "NULL"} {
-    utl::error FLW 965 "eco: no leaf net of $port for [$inst getName]"
+  if {$nearest eq "NULL"} {
+    utl::error FLW 965 "eco: no leaf buffer of $port"
   }
-  [$inst findITerm $pin] connect $best
-  touch $best
-  puts "  clock [$inst getName]/$pin on [$best getName], driver [expr {$best_far / 1000.0}] um away"
+
+  set parent [[$nearest findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] "eco1_clkbuf_$port"]
+  set leaf   [odb::dbNet_create $block "eco1_clknet_$port"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf
+  set master [$buffer getMaster]
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  dict set created "eco1_clkbuf_$port" $buffer
+  touch $parent
+  foreach sink $sinks {
+    lassign $sink inst pin
+    [$inst findITerm $pin] connect $leaf
+  }
+  puts [format "  clock %d sinks of %s on eco1_clkbuf_%s, beside %s on %s" \
+    [llength $sinks] $port $port [$nearest getName] [$parent getName]]
 }
+legalize
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -812,68 +910,17 @@ dict for {root flops} $scan_groups {
 }
 
 # ----------------------------------------------------------------------------
-# Legal places
-# ----------------------------------------------------------------------------
-# Released cells are locked, so only new cells move, and get their state
-# back afterwards.
-proc legalize {} {
-  global block released
-  foreach inst [$block getInsts] {
-    if {[dict exists $released [$inst getName]] && [$inst isPlaced]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[dict exists $released [$inst getName]]} {
-      $inst setPlacementStatus [dict get $released [$inst getName]]
-    }
-  }
-}
-
-if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
-  set_placement_padding -global \
-    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-}
-legalize
-
-set moved 0
-dict for {name inst} $created {
-  lassign [dict get $place $name] x y
-  lassign [center $inst] cx cy
-  set far [expr {(abs($cx - $x) + abs($cy - $y)) / 1000.0}]
-  if {$far > $moved} {
-    set moved $far
-  }
-}
-puts "ECO placement: largest move from the first place $moved um"
-
-# ----------------------------------------------------------------------------
 # Hold and slew on new paths
 # ----------------------------------------------------------------------------
 # Released nets are marked dont_touch, so repair works on the new nets
 # only. Each new endpoint that hangs on a released net first gets a buffer
 # of its own on that branch, so that its hold can be repaired there.
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+# New paths are repaired to twice the flow's hold margin. The new leaf
+# buffers and gates are timed here from estimated wires, which read a new
+# scan hop at FF 20 ps more hopeful than extraction did (E05: -3.6 ps).
+set hold_margin [expr {2 * $::env(HOLD_SLACK_MARGIN)}]
 set hold_buffer HB1xp67_ASAP7_75t_L
 
-proc sta_pin {iterm} {
-  set cell [get_cells [[$iterm getInst] getName]]
-  foreach pin [get_pins -of_objects $cell] {
-    if {[sta::sta_to_db_pin $pin] eq $iterm} {
-      return $pin
-    }
-  }
-  return ""
-}
-
-# The constraints are read once the new cells exist, because the crossing
-# bounds find their registers by name, and with the built tree, because the
-# port budgets count from the mean register arrival.
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Scan enable is a constant in both modes and needs no branch of its own.

@@ -67,7 +67,8 @@ first stages named ``sync_stage1`` and fall under the existing bounds.
 The ECO is a scripted stage on the routed top database of release 1.0
 (T14's ``6_final.odb`` as ``make layout`` writes it). The patched RTL is
 synthesized with the top's own settings into the variant eco1, and the
-stage takes from that netlist only what changed. It runs in three sessions, the second of which edits, places and repairs.
+stage takes from that netlist only what changed. It runs in four sessions,
+the second of which edits, places and repairs.
 
 1. ``flow/eco1/cones.tcl`` reads the new netlist and writes, for every
    register and clock gate that the patch adds or changes, the fan-in cone
@@ -83,19 +84,24 @@ stage takes from that netlist only what changed. It runs in three sessions, the 
    pins whose cone name differs. The old cones of rewired pins are swept
    until every remaining gate drives something.
 3. The new cells are placed at the mean of their neighbours, legalized with
-   every released cell locked, and hung on the tree. Each new clock gate
-   and ungated flop goes on an existing leaf net of its clock whose driver
-   lies within 40 um, the one whose released flops have the most hold slack,
-   because the added load delays every flop on that leaf by a few ps. The
-   gated flops hang on their own gate. The new scan flops are stitched into the released chain
+   every released cell locked, and hung on the tree. The new clock gates
+   and ungated flops of each clock get a leaf buffer of their own, of the
+   same cell as the nearest released leaf buffer and driven from the same
+   net, so the tree keeps its depth and no released leaf net gains load.
+   The gated flops hang on their own gate. The new scan flops are stitched into the released chain
    link of their clock nearest to them, and the synchronizer flops stay
    plain. Each new endpoint on a released net gets a buffer of its own on
    that branch, and hold and slew are repaired with the released nets
    marked dont_touch, at placement and again at the incremental global
-   route. The global route is written as ``eco1_grt.odb`` and judged there.
-4. ``flow/eco1/route.tcl`` routes in detail from that global route, fills
-   and writes ``5_route.odb`` of the variant eco1, and the flow's own final
-   stage writes the database, netlist, SPEF and GDS of the ECO.
+   route, to twice the flow's margin, because the estimated wires of the
+   new clock branches read hold more hopefully than extraction. The global route is written as ``eco1_grt.odb`` and judged there.
+4. ``flow/eco1/route.tcl`` routes in detail from that global route and
+   fills.
+5. ``flow/eco1/hold_fix.tcl`` extracts the routed wires and gives each new
+   data pin still under the flow's 15 ps hold margin a hold buffer of its
+   own, routes the change and writes ``5_route.odb`` of the variant eco1.
+   The flow's own final stage then writes the database, netlist, SPEF and
+   GDS of the ECO.
 
 Synthesis of the patched module restructures the whole read decode of
 u_regs, so the cones of ``apb_prdata[16:0]`` and ``apb_pslverr`` find few of
@@ -104,7 +110,7 @@ their gates in the database. The ECO adds 433 cells from the new netlist
 read decode, which ``make eco_frozen`` names in the frozen table of the
 sign-off configuration.
 
-``make eco`` runs the three sessions after ``make layout``, ``make eco_grt``
+``make eco`` runs the four sessions after ``make layout``, ``make eco_grt``
 stops at the global route, and ``make signoff`` builds release 1.0, then
 the ECO, and signs off all three configurations.
 

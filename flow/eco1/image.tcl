@@ -5,9 +5,21 @@
 read_db $::env(IMAGE_ODB)
 
 # New cells carry eco1 in their names, and new registers the FRAME names.
-foreach pattern {*eco1_* *frame_hold* *frame_value* *frame_valid* *frame_request* *frame_acknowledge* *u_frame_*} {
-  select -type Inst -name $pattern -highlight 0
+# The picture covers the die exactly, and flow/eco1/mark.py draws their
+# boxes onto it from this list.
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set unit  [$block getDbUnitsPerMicron]
+set boxes [open $::env(IMAGE_BOXES) w]
+puts $boxes "[expr {[$die xMax] / double($unit)}] [expr {[$die yMax] / double($unit)}]"
+foreach inst [$block getInsts] {
+  if {[regexp {eco1_|frame_(hold|value|valid|request|acknowledge)|u_frame_} [$inst getName]]} {
+    set box [$inst getBBox]
+    puts $boxes [format "%.3f %.3f %.3f %.3f" [expr {[$box xMin] / double($unit)}] \
+      [expr {[$box yMin] / double($unit)}] [expr {[$box xMax] / double($unit)}] [expr {[$box yMax] / double($unit)}]]
+  }
 }
+close $boxes
 
 set shown {}
 foreach {control visible} {
@@ -30,4 +42,5 @@ set resolution 0.12
 if {[info exists ::env(IMAGE_RESOLUTION)]} {
   set resolution $::env(IMAGE_RESOLUTION)
 }
-save_image -resolution $resolution {*}$shown $::env(IMAGE_PNG)
+save_image -area [list 0 0 [expr {[$die xMax] / double($unit)}] [expr {[$die yMax] / double($unit)}]] \
+  -resolution $resolution {*}$shown $::env(IMAGE_PNG)

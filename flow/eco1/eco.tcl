@@ -658,9 +658,6 @@ puts "ECO placement: largest move from the first place $moved um"
 # ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
-# The constraints are read once the new cells exist, because the crossing
-# bounds find their registers by name, and with the built tree, because the
-# port budgets count from the mean register arrival.
 proc sta_pin {iterm} {
   set cell [get_cells [[$iterm getInst] getName]]
   foreach pin [get_pins -of_objects $cell] {
@@ -670,11 +667,6 @@ proc sta_pin {iterm} {
   }
   return ""
 }
-
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Clock
@@ -915,12 +907,20 @@ dict for {root flops} $scan_groups {
 # Released nets are marked dont_touch, so repair works on the new nets
 # only. Each new endpoint that hangs on a released net first gets a buffer
 # of its own on that branch, so that its hold can be repaired there.
-# New paths are repaired to twice the flow's hold margin. The new leaf
-# buffers and gates are timed here from estimated wires, which read a new
-# scan hop at FF 20 ps more hopeful than extraction did (E05: -3.6 ps).
+# New paths are repaired to twice the flow's hold margin, because they are
+# timed on estimated wires.
 set hold_margin [expr {2 * $::env(HOLD_SLACK_MARGIN)}]
 set hold_buffer HB1xp67_ASAP7_75t_L
 
+# The constraints are read once the new cells exist, because the crossing
+# bounds find their registers by name, with the built tree, because the
+# port budgets count from the mean register arrival, and only after the new
+# clock branches, because a timer started before them kept the old clock
+# network and read a new scan hop at FF 21 ps more hopeful than a fresh
+# session of the same database (E05, E06: -3.4 ps at sign-off).
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Scan enable is a constant in both modes and needs no branch of its own.

@@ -24,7 +24,7 @@ ECO_MAKE = $(MAKE) -C $(RCX_ROOT) -f $(FLOW_HOME)/Makefile \
              VERILOG_FILES="$(ECO_VERILOG)" \
              SDC_FILE=$(ECO_SRC)/constraints/weyburn_rcx.func.sdc
 
-.PHONY: eco_src eco_synth eco eco_grt eco_route eco_plan eco_hold_fix
+.PHONY: eco_src eco_synth eco eco_grt eco_route eco_plan
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -70,15 +70,8 @@ eco_grt: eco_synth
 	test -s $(ECO_RESULTS)/eco1_grt.odb
 
 eco_route:
-	rm -f $(ECO_RESULTS)/eco1_routed.odb $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_*
-	$(ECO_RUN) RUN_SCRIPT=$(RCX_ROOT)/flow/eco1/route.tcl RUN_LOG_NAME_STEM=eco1_route
-	test -s $(ECO_RESULTS)/eco1_routed.odb
-	$(MAKE) eco_hold_fix
-
-# Hold of new paths on the routed wires, then the flow's final stage
-eco_hold_fix:
 	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_*
-	$(ECO_RUN) RUN_SCRIPT=$(RCX_ROOT)/flow/eco1/hold_fix.tcl RUN_LOG_NAME_STEM=eco1_hold_fix
+	$(ECO_RUN) RUN_SCRIPT=$(RCX_ROOT)/flow/eco1/route.tcl RUN_LOG_NAME_STEM=eco1_route
 	test -s $(ECO_RESULTS)/5_route.odb
 	$(ECO_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ECO_MAKE) do-gds

@@ -19,5 +19,5 @@ detailed_route {*}$route_args
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-write_db $::env(RESULTS_DIR)/eco1_routed.odb
+write_db $::env(RESULTS_DIR)/5_route.odb
 exec cp $::env(RESULTS_DIR)/eco1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -161,3 +161,34 @@ E9     FRAME was cleared one pclk edge after STATUS showed    low       The FRAM
 E10    Software could not tell when FRAME shows a count       low       A FRAME read 9 pclk cycles after a read of RUNNING = 1 bench, timed commit after
        restarted by ``play_start``.                                     shows the restarted count.                             ``play_start``
 =====  =====================================================  ========  =====================================================  ==========================
+
+The results of E1 to E10 on the patched bench (V10 of the Weyburn-RCX
+Verification) and on the ECO database of run E07 are listed below.
+
+=====  =========================================================================
+Id     Result
+=====  =========================================================================
+E1     VALID reads 0 in the first access after ``presetn`` and a timed commit
+       from the first VALID read lands (V10, r8_resets).
+E2     Every FRAME read around ``rst_dsp_n`` stepped across a round is a whole
+       index within the bound (V10, reset_edges), and signoff crossings
+       passes on E07 with the frame index as a qualified crossing.
+E3     A clk_dsp reset after the write with GO clears PENDING and nothing
+       applies (V10, r8_resets).
+E4     The new gates carry their enable cones, and the gated flops hang on
+       them (E07 flow log). Equivalence passes on the ECO database against the resynthesized patch (6 of 6 items, C05).
+E5     The patched bench passes with coverage of every line and branch and
+       30 of 30 and 19 of 20 mutants caught (V10).
+E6     18 new endpoints on released nets got a branch buffer, and every new
+       path meets hold at sign-off (E07). A released scan hop lost 3.7 ps
+       to the new leaf buffer's load and misses the ECO's own goal, which
+       stands in the pending list.
+E7     The scan flush passes on all nine chains of E07, with the two new
+       synchronizers off the chains.
+E8     Timed commits at FRAME + 11 with the accesses back to back land
+       exactly at all 96 phases of frame and round (V10, r1_channels).
+E9     FRAME reads 0 in every read whose setup cycle sees DSP_RESET (V10,
+       r8_resets).
+E10    A read 9 pclk cycles after RUNNING = 1 shows the restarted count (V10,
+       r3_restart).
+=====  =========================================================================

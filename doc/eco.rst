@@ -105,10 +105,12 @@ the second of which edits, places and repairs.
 
 Synthesis of the patched module restructures the whole read decode of
 u_regs, so the cones of ``apb_prdata[16:0]`` and ``apb_pslverr`` find few of
-their gates in the database. The ECO adds 433 cells from the new netlist
-(41 registers and clock gates, 392 gates) and removes 304 gates of the old
-read decode, which ``make eco_frozen`` names in the frozen table of the
-sign-off configuration.
+their gates in the database. The ECO of run E07 adds 524 cells: 433 from the
+new netlist (41 registers and clock gates, 392 gates), two leaf clock
+buffers, 18 branch buffers and 71 hold and slew buffers. It removes 304
+gates of the old read decode, which ``make eco_frozen`` names in the frozen
+table of the sign-off configuration, and moves and resizes no released
+cell.
 
 ``make eco`` runs the four sessions after ``make layout``, ``make eco_grt``
 stops at the global route, and ``make signoff`` builds release 1.0, then
@@ -133,3 +135,27 @@ The project's own checks run on the ECO database too: flat timing of both
 levels, the scan flush, the four-state run, the targets (SLVT share and
 gated flops), the power ratios, the views against flat timing and the
 floorplan check.
+
+5. Results
+==========
+
+The ECO of run E07 (commit 8a4073e) was built again from a clean clone in
+run C05, on that clone's own release 1.0 databases, and gave the same
+database byte for byte. Its figures against release 1.0 (T14) are listed
+below, and the record of runs E01 to E07 gives the runs that led to it.
+
+===================================  ============  ============
+Figure                               T14           E07
+===================================  ============  ============
+top setup at SS (ps)                 +192.1        +191.4
+top hold at FF (ps)                  +5.2          +4.6
+flat hold at SS and FF (ps)          +32.3, +6.9   +31.8, +4.6
+latest register at SS and FF (ps)    259.1, 181.0  259.1, 181.0
+skew at SS and FF (ps)               60.3, 48.8    59.4, 48.3
+cells added, removed, moved          n/a           524, 304, 0
+===================================  ============  ============
+
+The top's hold at FF misses the ECO's own goal of +5.0 ps by 0.4 ps on a
+released scan hop whose leaf now sits behind a more loaded net (section 3,
+step 3), so the ECO configuration is not signed off and the item stands in
+the pending list.

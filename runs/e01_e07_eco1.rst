@@ -1,9 +1,9 @@
 .. ============================================================================
-.. e01_e06_eco1.rst  ECO 1 on the routed top of release 1.0
+.. e01_e07_eco1.rst  ECO 1 on the routed top of release 1.0
 .. ============================================================================
 
 =====================================
-E01 to E06 ECO 1 on the routed top
+E01 to E07 ECO 1 on the routed top
 =====================================
 
 ECO 1 adds the register FRAME (Weyburn-RCX ECO 1 Notes) to the routed top
@@ -83,8 +83,52 @@ missed hold on a new scan hop at FF:
 
 The ungated frame_request on its new leaf buffer launches 33 ps before the
 gated frame_value flops capture, and the ECO's session had read that hop
-at about +17 ps from estimated wires. New paths are now repaired to twice
-the flow's margin (30 ps).
+at about +17 ps. E06 repaired new paths to twice the flow's margin (30 ps)
+and missed the same hop by 3.4 ps. A fresh session of E06's global-route
+database read the hop at -3.4 ps from the same estimated wires, so the
+fault was the ECO session's own timer: it had read the mode SDC before the
+new leaf buffers and gates were hung on the tree and kept the old clock
+network. A post-route stage that gave the hop a hold buffer on extracted
+wires (-0.5 ps there) stopped in detailed routing on a connectivity break
+of the released net ``apb_paddr[6]`` and was dropped. The SDC is now read
+after every edit, and repair at the global route puts a hold buffer on the
+hop (a fresh session reads +41 ps).
 
-E06 is the ECO of the committed flow. Its figures are given below against
-T14.
+E07 is the ECO of commit 8a4073e. Its figures are given below against T14
+and E03.
+
+3. E07 against T14
+==================
+
+The ECO figures are from the frozen table and the goals of signoff's run
+of the ECO configuration in C05, whose ECO database equals E07's byte for
+byte, and the own checks on E07. Flat timing is ``scripts/flat_timing.sh``
+in mode func on the routed netlists and SPEFs of each top and P07.
+
+====================================  ==============  ==============  ==============
+Figure                                T14             E03             E07
+====================================  ==============  ==============  ==============
+cells added, removed, moved           n/a             460, 304, 0     524, 304, 0
+nets rerouted                         n/a             1,572           1,635
+top setup at SS (ps)                  +192.1          +191.5          +191.4
+top hold at FF (ps)                   +5.2            +4.3            +4.6
+clock slew check at TT                pass            64.1 ps, fail   pass
+flat setup at SS (ps)                 +180.1          +180.1          +180.1
+flat hold at SS and FF (ps)           +32.3, +6.9     +29.4, +4.3     +31.8, +4.6
+latest register at SS and FF (ps)     259.1, 181.0    264.4, 181.0    259.1, 181.0
+skew at SS and FF (ps)                60.3, 48.8      64.1, 47.9      59.4, 48.3
+top clk_dsp chains (flops)            1,622, 1,623    1,623, 1,639    1,623, 1,639
+pclk chain (flops)                    409             n/a             427
+flops behind gates                    99.3%           99.3%           99.3%
+SLVT share, top and all               22.4%, 23.7%    21.7%, 23.6%    21.7%, 23.5%
+====================================  ==============  ==============  ==============
+
+E07's worst hold is still the released scan hop of E03, from
+``u_xbar/port0_sample[15]`` to ``u_sequencer/frame_cycle[0]``, at +4.6 ps
+against +8.3 ps in T14. The new leaf buffer for the clk_dsp sinks is the
+sixth load of ``clknet_0_clk_dsp_regs``, and the leaf of frame_cycle[0]
+behind it now sees its edge 4 ps later (169.0 ps against 165.0 ps at FF)
+while the launching flop does not. That misses the ECO's own goal of
++5.0 ps, and the item stands in ``signoff/pending``. Its fix is a new leaf
+that no released hold path shares, which needs another ECO run and was not
+made.

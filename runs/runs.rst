@@ -45,6 +45,10 @@ C02    both         make signoff     be51189       as P07     0          as T12 
 T13    weyburn_rcx  signoff, part    be51189       +188.4     0          +6.0     0         0    2,600      n/a
 T14    weyburn_rcx  signoff, part    be51189       +192.1     0          +5.2     0         0    2,593      n/a
 C03    both         make signoff     be51189       as P07     0          as T14   0         0    as P07     as T14
+C05    both         make signoff     be51189       as P07     0          as T14   0         0    as P07     as T14
+E03    ECO 1 top    whole sign-off   eco 874f600   +191.5     0          +4.3     0         0    n/a        +460
+E05    ECO 1 top    sign-off, part   eco 4eb790d   +191.5     0          -3.6     0         n/a  n/a        +458
+E07    ECO 1 top    whole sign-off   eco 8a4073e   +191.4     0          +4.6     0         0    2,624      +524
 =====  ===========  ===============  ============  =========  =========  =======  ========  ===  =========  =======
 
 Area and cells are synthesized figures for P01 and P02 and placed figures
@@ -55,7 +59,8 @@ both levels, since P06 failed its IR check and T10 went no further. T05 to T08 a
 placement, routed again from the clock tree. The RTL commit is that of the
 synthesized netlist; be51189, the frozen RTL, differs from it only in
 assertions, which are not synthesized, and signoff's rtl check compares the
-final netlists with it.
+final netlists with it. The ECO runs (E) name the commit of their flow,
+start from T14, and give their cells as the count added to it.
 
 The records are:
 
@@ -75,3 +80,5 @@ The records are:
 * T11 and T12, whole sign-off of the top on P07, C01, a clean clone of 5ddae39 built beside them, and C02, ``make signoff`` of a clean clone of 46ea5cf (t11_t12_top_signoff.rst, c02_make_signoff.txt)
 * T13 and T14, the top rebuilt on P07 with early output arcs and pin limits in both levels' views, checked against flat timing (t13_t14_views.rst, t14_check_views.txt)
 * C03, ``RECORD=1 make signoff`` of a clean clone of cceb662, which rebuilt P07 and T14 byte for byte, and the release runs on its databases (c03_make_signoff.txt, c03_power_report.txt, release_1_0.txt)
+* C05, ``make signoff`` of a clean clone of 874f600: release 1.0 rebuilt byte for byte and signed off again, then the ECO of 8a4073e on the clone's own databases (c05_make_signoff.txt)
+* E01 to E07, ECO 1 on the routed top of release 1.0, its global-route trials and its sign-off (e01_e07_eco1.rst, e07_signoff_weyburn_rcx_eco1.txt, release_1_1.txt, eco1_routed.png)

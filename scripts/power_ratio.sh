@@ -37,8 +37,9 @@ port_netlist=$port_results/6_final.v
 port_spef=$port_results/6_final.spef
 sdc=${CONSTRAINTS_DIR:-constraints}/weyburn_rcx.func.sdc
 cell_models="tb/models/asap7_cells.sv tb/models/fakeram_256x64.sv"
-bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
-  || cannot_run "cannot read the bench files from design.json"
+design_json=${DESIGN_JSON:-design.json}
+bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design_json") \
+  || cannot_run "cannot read the bench files from $design_json"
 
 for file in $top_netlist $top_spef $port_netlist $port_spef $sdc $cell_models $bench \
             scripts/power/cell_models.py scripts/power/power_window.sv \

@@ -50,7 +50,7 @@ done
 step scan_flush   env SCAN_FLUSH_OUT=build/scan_work/flush_eco1 \
                     bash scripts/scan_flush.sh weyburn_rcx "$top_results/6_final.v" "$port_results/6_final.v"
 commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
-step power_report env TOP_RESULTS=$top_results CONSTRAINTS_DIR=$constraints \
+step power_report env TOP_RESULTS=$top_results CONSTRAINTS_DIR=$constraints DESIGN_JSON=build/eco1/src/design.json \
                     TOP_SIGNOFF=build/signoff/weyburn_rcx_eco1 POWER_REPORT_OUT=build/power_report_eco1 \
                     bash scripts/power_report.sh "$commit" "$commit"
 step check_views  env TOP_RESULTS=$top_results CONSTRAINTS_DIR=$constraints VIEW_OUT=build/check_views_eco1 \

@@ -8,60 +8,84 @@ complex 14-bit outputs at 1.0625 GS/s through a 16-channel inverse FFT and
 polyphase filter bank per port. It is a hard macro in ASAP7 at 1.0625 GHz, with
 the port datapath hardened once as the partition `rcx_port` and placed twice.
 
-![Top level after routing (run T14)](runs/weyburn_rcx_routed.png)
+![Top level of release 1.1 after routing (run E07), with the ECO 1 cells in red](runs/eco1_routed.png)
 
-The routed partition is in `runs/rcx_port_routed.png`.
+The routed top of release 1.0 is in `runs/weyburn_rcx_routed.png` and the
+routed partition in `runs/rcx_port_routed.png`.
 
 ## Status
 
-Release 1.0 is commit dfcc7da. Its layout flow is that of cceb662, from
-which a clean clone ran `RECORD=1 make signoff` as one piece (run C03,
-about 2 hours on 8 threads): SIGNOFF PASS at `rcx_port` and at
-`weyburn_rcx`, with the die area goal and the rebuilt hand-off views, and
-every own check on the layout passed, the check of the Liberty hand-off
-views against flat timing included, except the floorplan step. That step
-failed on its own chain search, which stopped at a repair buffer on a flop
-output that feeds logic; dfcc7da searches every branch, and the step then
-passed on C03's databases with all nine chains complete
-(`runs/c03_make_signoff.txt`). dfcc7da changes nothing that the layout
-reads. `signoff run --release` on the same databases gave SIGNOFF PASS at
-both levels with nothing open (`runs/release_1_0.txt`), `signoff/pending`
-is empty, and `runs/signoff.csv` is C03's record. A clean `make signoff` of
-dfcc7da itself as one piece (C04) was started and has no result in this
-commit.
+Release 1.1 is release 1.0 with ECO 1, which makes the sequencer's frame
+index readable over APB in the register FRAME at 0x010 and raises the
+revision in ID to 0x02, so that software can time a commit to a known
+frame. It changes the top level only, as a patch on a copy of the frozen
+sources (`eco/eco1.patch`) and a scripted ECO on the routed top of release
+1.0 (`flow/eco1`, `make eco`), with its own sign-off configuration
+(`signoff/weyburn_rcx_eco1.toml`). Release 1.0 stays buildable and signed off
+from the same checkout. The figures of release 1.1 below come from run
+E07 of commit 8a4073e, whose ECO database is byte for byte the one that a clean clone
+built as the ECO part of run C05 on its own release 1.0 databases. The sign-off
+run of the ECO configuration in C05 passed every check but one goal: the top's
+hold at FF, +4.6 ps, misses the ECO's own bound of +5.0 ps, which keeps the
+released hold of T14, and stands in `signoff/pending` with its cause. So
+release 1.1 is not signed off (`runs/e07_signoff_weyburn_rcx_eco1.txt`,
+`runs/e01_e07_eco1.rst`). The own checks on E07 passed: flat timing of both
+levels in both modes and corners, the scan flush of all nine chains, the
+four-state run, the targets, the floorplan check and the views against
+flat timing. The runs that led to it, E01 to E06, are recorded beside it.
 
+Release 1.0 is commit dfcc7da, with its layout flow of cceb662. A clean
+clone of 874f600, whose release 1.0 build is that of dfcc7da, ran
+`make signoff` (run C05, 143 minutes on 8 threads to the end of the
+release 1.0 part): it rebuilt P07 and T14 byte for byte, gave SIGNOFF PASS at
+`rcx_port` and `weyburn_rcx`, and every own check on the layout passed with
+the figures of C03 (`runs/c05_make_signoff.txt`). `signoff run --release`
+gave SIGNOFF PASS at both levels with nothing open (`runs/release_1_0.txt`).
 Both levels are built on the specification's outline: a 252.18 x 126.09 um
-die, 2:1, at 53.8% starting utilization. C03 rebuilt the partition byte for
-byte as run P07 and the top as run T14, which the figures below name. The
-RTL is frozen at commit be51189. Figures through an SRAM rest on its
-typical-only Liberty and are estimates.
+die, 2:1, at 53.8% starting utilization. The RTL is frozen at commit
+be51189. Figures through an SRAM rest on its typical-only Liberty and are
+estimates.
 
-The targets and the measured results are listed below.
+The targets and the measured results of both releases are listed below.
 
-| target | limit | measured | run | state |
-|---|---|---|---|---|
-| clk_dsp setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | rcx_port +58.3 ps; top +192.1 ps; flat, both levels +180.1 ps | P07, T14 (C03) | met |
-| hold at SS and FF, 8 ps uncertainty, both modes | slack >= 0 | rcx_port +10.4 ps; top +5.2 ps; flat +32.3 ps (SS), +6.9 ps (FF) | P07, T14 (C03) | met |
-| clock insertion | <= 350 ps, every corner, registers of both levels | flat: 259.1 ps at SS, 181.0 ps at FF (latest register) | T14 (C03), `scripts/flat_timing.sh` | met |
-| clock skew | <= 80 ps | flat: 60.3 ps at SS, 48.8 ps at FF | T14 (C03), `scripts/flat_timing.sh` | met |
-| port budgets (AXI 420 ps, play_start 510 ps, APB 4.0 ns, DAC 470 ps, flags 380 ps) | as written | signoff sdc, slack and clocks (port skew) pass at both levels | P07, T14 (C03) | met |
-| clock slew | <= 60 ps at the clock pins | signoff clocks passes at both levels | P07, T14 (C03) | met |
-| routing | signals M1 to M7, M8 and M9 power only; no open, short or DRC | top M2 to M7, partition M2 to M6; routing, drc and lvs pass at both levels | P07, T14 (C03) | met |
-| static IR drop | <= 2.5% per rail (2.0% top, 0.5% partition) | partition 0.46% VDD, 0.41% VSS; top 0.54% VDD, 0.86% VSS with the bumps | P07, T14 (C03) | met |
-| outline | 2:1 at 54% starting utilization; die at most 31,800 um2 | 252.18 x 126.09 um (31,797 um2), 53.8% on the cells entering placement | C03, `scripts/check_floorplan.tcl`, signoff goals | met |
-| SLVT share | <= 35% of cells | top 22.4%, partition 24.0%, all 23.7% | C03, `scripts/check_targets.tcl` | met |
-| flops behind clock gates | >= 90% | 99.3% of 12,116 flops | C03, `scripts/check_targets.tcl` | met |
-| idle and partial power | <= 15% and <= 55% of full load | standard cells at TT from the routed netlists and SPEFs: idle 1.81 mW (4.4%), partial 19.43 mW (47.5%) of the sustained 40.88 mW | C03, `scripts/power_report.sh` | met |
-| scan | full scan, nine chains, clk_dsp chains within 20% | flush passes on all nine chains of the routed netlists: 1,401 to 1,402 in the partitions, 1,622 and 1,623 at the top, 409 on pclk | C03, `scripts/scan_flush.sh` | met |
-| throughput, start latency | 1 sample per port per cycle; <= 72 cycles, equal | 1.0; 60 on both ports, also from random starts at gate level | bench `workload`, C03 | met |
-| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 100% at both levels; 29 of 30 and 19 of 20 (top), 28 of 30 and 18 of 20 (partition); the six survivors are listed with their reasons in `doc/verification.rst` | C03 | met |
-| hand-off views | Liberty views agree with flat timing at the ports | all 466 port figures within 5 ps at SS and FF (largest 4.2 ps and 5.0 ps) | T14 (C03), `scripts/check_views.sh` | met |
-| size | about 51,000 cells | 73,450 after synthesis (rcx_port 30,469 twice, top 12,512) with TAPS = 3 | P02, T01 | corrected planned size |
+| target | limit | release 1.1 (E07) | release 1.0 | run of release 1.0 | state |
+|---|---|---|---|---|---|
+| clk_dsp setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | top +191.4 ps; flat +180.1 ps | rcx_port +58.3 ps; top +192.1 ps; flat +180.1 ps | P07, T14 (C03, C05) | met |
+| hold at SS and FF, 8 ps uncertainty, both modes | slack >= 0 | top +4.6 ps (FF); flat +31.8 ps (SS), +4.6 ps (FF) | rcx_port +10.4 ps; top +5.2 ps; flat +32.3 ps (SS), +6.9 ps (FF) | P07, T14 (C03, C05) | met |
+| clock insertion | <= 350 ps, every corner, registers of both levels | 259.1 ps at SS, 181.0 ps at FF | 259.1 ps at SS, 181.0 ps at FF | T14 (C03, C05) | met |
+| clock skew | <= 80 ps | 59.4 ps at SS, 48.3 ps at FF | 60.3 ps at SS, 48.8 ps at FF | T14 (C03, C05) | met |
+| port budgets (AXI 420 ps, play_start 510 ps, APB 4.0 ns, DAC 470 ps, flags 380 ps) | as written | signoff sdc, slack and clocks (port skew) pass | signoff sdc, slack and clocks (port skew) pass at both levels | P07, T14 (C03, C05) | met |
+| clock slew | <= 60 ps at the clock pins | signoff clocks passes | signoff clocks passes at both levels | P07, T14 (C03, C05) | met |
+| routing | signals M1 to M7, M8 and M9 power only; no open, short or DRC | routing, drc and lvs pass; no router or DRC violation | top M2 to M7, partition M2 to M6; routing, drc and lvs pass | P07, T14 (C03, C05) | met |
+| static IR drop | <= 2.5% per rail (2.0% top, 0.5% partition) | top 0.86% worst rail (6.02 mV), partition unchanged | partition 0.46% VDD, 0.41% VSS; top 0.54% VDD, 0.86% VSS | P07, T14 (C03) | met |
+| outline | 2:1 at 54% starting utilization; die at most 31,800 um2 | same die and pins; the LEF view equals release 1.0's | 252.18 x 126.09 um (31,797 um2), 53.8% | C03, C05 | met |
+| SLVT share | <= 35% of cells | top 21.7%, partition 24.0%, all 23.5% | top 22.4%, partition 24.0%, all 23.7% | C03, C05 | met |
+| flops behind clock gates | >= 90% | 99.3% of 12,155 flops | 99.3% of 12,116 flops | C03, C05 | met |
+| idle and partial power | <= 15% and <= 55% of full load | not measured on E07 at this commit (see below) | idle 1.81 mW (4.4%), partial 19.43 mW (47.5%) of 40.88 mW | C03, C05 | met |
+| scan | full scan, nine chains, clk_dsp chains within 20% | flush passes on all nine chains: 1,401 to 1,402 in the partitions, 1,639 and 1,623 at the top, 427 on pclk | 1,401 to 1,402 in the partitions, 1,622 and 1,623 at the top, 409 on pclk | C03, C05 | met |
+| throughput, start latency | 1 sample per port per cycle; <= 72 cycles, equal | 1.0; 60 on both ports | 1.0; 60 on both ports | bench `workload` | met |
+| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 30 of 30 and 19 of 20 (V10) | 100% and 100%; 29 of 30 and 19 of 20 (top), 28 of 30 and 18 of 20 (partition) | C03 | met |
+| hand-off views | Liberty views agree with flat timing at the ports | all 466 port figures within 5 ps (largest 4.2 and 4.9 ps) | all 466 port figures within 5 ps (largest 4.2 and 5.0 ps) | T14 (C03) | met |
+| size | about 51,000 cells | top 12,512 + 41 registers and gates of the patch | 73,450 after synthesis (rcx_port 30,469 twice, top 12,512) with TAPS = 3 | P02, T01 | corrected planned size |
+
+The ECO's own targets, from the frozen table and the goals of its
+configuration against the released database, are listed below.
+
+| ECO target | bound | E07 |
+|---|---|---|
+| released cells moved | 0 | 0 |
+| cells added | <= 570 | 524 |
+| released cells removed (named in the frozen table) | <= 340 | 304 |
+| nets rerouted | <= 1,750 | 1,635 |
+| top setup slack, released paths kept | >= +191 ps (T14 +192.1 ps, less the 0.6 ps shift of the mean register arrival) | +191.4 ps |
+| top hold slack, released paths kept | >= +5.0 ps (T14 +5.2 ps) | +4.6 ps (FF), missed, in `signoff/pending` |
+| ports, pins, pin order, outline, placement | as release 1.0 | signoff frozen passes (6 of 6 items), the LEF view equals release 1.0's |
 
 ## What is closed and what is open
 
 Closed at this commit:
 
+- Release 1.1: the register FRAME and the ID revision, specified in the interface and the datasheet with what release 1.0 lacks, reviewed before the RTL patch (E1 to E10 in `doc/design_review.rst`), tested from the specification in the patched bench (every FRAME case of `doc/verification.rst`, section 9), and built as a scripted ECO on the routed release 1.0 with nothing released moved or resized, the LEF view unchanged and the partition untouched.
 - The specification, interface description, integration notes, design review (R1 to R20) and verification table, the bit-exact reference model and its twelve bench cases, the RTL of both levels (frozen at be51189) and the testbench, whose reset sweep now hits every cycle of the commit handshake.
 - The floorplan at the 54% outline. The partitions take what the strips leave at their minimum, and the crossbar strip's global-route usage fell from 57.0% to 54.5% on the smaller die (T08 to T10).
 - Hold repair at its cause. The scan chains are reordered by clock leaf after the tree and the margin comes from the measured difference between the tree stage and extraction, so the partition carries 642 hold buffers instead of 3,608 and the top 1,460 instead of 5,370 (P06, T14).
@@ -72,6 +96,10 @@ Closed at this commit:
 
 Open:
 
+- Release 1.1 misses its own goal on released hold slack: the leaf buffer of the new clk_dsp sinks loads `clknet_0_clk_dsp_regs` and takes 3.7 ps from the released scan hop `u_xbar/port0_sample[15]` to `u_sequencer/frame_cycle[0]` (+4.6 ps at FF against +8.3 ps, goal +5.0 ps, E07), so the ECO configuration is not signed off and the item stands in `signoff/pending`. Hold is met at every corner. The fix, a new leaf that no released hold path shares, needs another ECO run.
+- The idle and partial power ratios of release 1.1 are not measured at this commit. signoff's power check passes on E07 (69.92 mW for the top with the SRAMs, against 69.90 mW in T14), but the own ratio script first ran the release 1.0 bench on the ECO netlist and now takes the patched bench from `DESIGN_JSON`; its run on E07 had not ended at this commit. The ECO adds only the FRAME logic, whose flops are gated but for six handshake and synchronizer flops.
+- `signoff run --release` on the ECO configuration was not run: a release compares with a record that a run of its own must write, and that run (C05) ended too late for a release run before this landing.
+- ECO 1 replaces the whole read decode of `apb_prdata[16:0]` and `apb_pslverr` (304 released gates out, 433 new cells in), because synthesis restructures the decode of u_regs after the patch, and the detailed router reroutes about 1,500 nets around the change.
 - Each partition starts at 56.9% after scan, above the plan's 55%, because the 54% outline leaves no more room once every top strip is at its minimum.
 - The block is about 73,500 cells after synthesis against the planned 51,000, even at TAPS = 3, because the inverse FFT and the polyphase filter are wider than planned. No function was cut.
 - Six mutants survive within the bars. Each was traced through the RTL and changes no port, or stays within a bound that the specification sets, so none has a test (`doc/verification.rst`, section 7): at the top 16 and 108, in the partition 14, 22, 104 and 105.
@@ -96,9 +124,11 @@ and Python 3. Nothing else is fetched.
 | `make tables` | regenerates `rtl/rcx_tables_pkg.sv` (sine, twiddles, coefficients) |
 | `make place` | both levels through detailed placement |
 | `make layout` | both levels to GDS, the partition first, since the top reads its views |
-| `make signoff` | `make layout` (about 75 minutes on 8 threads from a clean clone), then the whole `signoff` run of each level, the hand-off views and the project's own checks on the layout (`scripts/signoff_all.sh`, about an hour more); `RECORD=1 make signoff` writes the runs' figures into `runs/signoff.csv` instead of comparing them |
+| `make signoff` | `make layout` (about 75 minutes on 8 threads from a clean clone), then the whole `signoff` run of each level, the hand-off views and the project's own checks on the layout (`scripts/signoff_all.sh`, about an hour more), then `make eco` and the same for release 1.1 (`scripts/signoff_eco1.sh`); `RECORD=1 make signoff` writes the runs' figures into `runs/signoff.csv` instead of comparing them |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of the block in `build/handoff/`; `make views` copies the text views into `views/` |
 | `make power_report TOP_RUN=.. PORT_RUN=..` | standard-cell power by level and workload, the SRAM estimate, and signoff's IR drop by rail and level |
+| `make eco` | release 1.1: applies `eco/eco1.patch` to a copy of the sources (`make eco_src`), resynthesizes it and runs the ECO on the routed top of `make layout` (about 35 minutes on 8 threads); `make eco_grt` stops at the incremental global route and `make eco_plan` only lists what the patch changes |
+| `make eco_handoff` | the hand-off views of release 1.1 in `build/handoff_eco1/`; `make eco_views` copies the text views into `views/eco1/`, `make eco_check_views` compares its LEF with release 1.0's, `make eco_frozen` writes the frozen table's list of removed cells, `make eco_image` the picture with the ECO cells marked |
 
 Build results go to `build/`, which is never committed. The own checks on
 the layout are `scripts/flat_timing.sh`, `scripts/power_ratio.sh` (inside
@@ -106,9 +136,13 @@ the layout are `scripts/flat_timing.sh`, `scripts/power_ratio.sh` (inside
 `scripts/check_targets.tcl`, `scripts/check_floorplan.tcl`,
 `scripts/check_views.sh` and `scripts/fourstate.sh`; each has been seen to
 fail on a bad input (`--selftest` or the cases in `tests/cases/`).
-Clean clones of commits cceb662 and 859ec2d passed `make ci` (`.ci/run`,
-empty HOME) with 19 passed, 0 failed, in about 30 minutes each on the
-default 8 threads on a loaded machine.
+A clean clone of commit 8a4073e, the last that changes what CI runs,
+passed `make ci` (`.ci/run`, empty HOME and environment) with 21 passed,
+0 failed, in 80 minutes with `CI_THREADS=4` on a machine busy with two
+layout runs. The bench of release 1.1 with its coverage and mutants is
+the longest step (31 minutes there). The own checks also run on the ECO
+database with the overrides that `scripts/signoff_eco1.sh` sets, and
+`scripts/power_ratio.sh` takes the patched bench from `DESIGN_JSON`.
 
 ## Layout of the repository
 
@@ -119,9 +153,10 @@ default 8 threads on a loaded machine.
 | `model/` | bit-exact Python reference model, table and case generators |
 | `tests/` | bench cases written by the model (`cases/`), unit benches (`unit/`) |
 | `constraints/` | SDC of both levels, modes func and shift |
-| `flow/` | ORFS configurations and Tcl hooks of both levels |
+| `flow/` | ORFS configurations and Tcl hooks of both levels, and the ECO 1 stage (`flow/eco1`) |
+| `eco/` | the patch of release 1.1 to the frozen RTL, constraints and testbench |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `scripts/` | the project's own checks |
-| `doc/` | specification, interface, integration notes, design review, verification table, power and IR report |
-| `views/` | the hand-off text views (LEF, Liberty at SS and FF, SDC by mode), written by `make handoff` and `make views` |
+| `doc/` | specification, interface, integration notes, design review, verification table, power and IR report, ECO 1 notes |
+| `views/` | the hand-off text views (LEF, Liberty at SS and FF, SDC by mode) of release 1.0, written by `make handoff` and `make views`, and of release 1.1 in `views/eco1/` |
 | `runs/` | run table, run records, layout pictures and report excerpts |

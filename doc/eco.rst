@@ -28,8 +28,17 @@ sign-off configuration still passes on it.
 2. Logic
 ========
 
-The RTL change is the patch ``eco/eco1.patch``, which make applies to a copy
-of the sources in ``build/eco1/src``. It touches the top level only.
+The change is the patch ``eco/eco1.patch``, which ``make eco_src`` applies to
+a copy of the RTL, the constraints, the testbench and the design file in
+``build/eco1/src``. Its RTL touches the top level only (rcx_regs,
+rcx_sequencer and weyburn_rcx), and its testbench adds the FRAME cases of
+the Weyburn-RCX Verification, section 9. In the patched rcx_regs, FRAME is
+decoded beside the other registers and ORed into the read data at the end.
+The reference model and the case files it writes stay those of release
+1.0, because the release 1.0 bench reads them. They hold ID 0x5243_5801,
+which the release 1.1 bench expects as 0x5243_5802, and the model has no
+FRAME. The bench keeps its own frame count from the frame timing of the
+Datasheet, section 3.
 
 The registers that the patch adds or changes are listed below.
 
@@ -46,8 +55,8 @@ u_regs.u_frame_acknowledge_sync             pclk      2      frame acknowledge s
 u_regs.apb_prdata[16:0], u_regs.apb_pslverr pclk      18     read decode of FRAME and the new ID
 ==========================================  ========  =====  ===============================================
 
-frame_hold sits behind a clock gate of its own (u_sequencer.
-u_frame_hold_clock_gate), opened only by a load, and frame_value with
+frame_hold sits behind a clock gate of its own
+(u_sequencer.u_frame_hold_clock_gate), opened only by a load, and frame_value with
 frame_valid behind a gate (u_regs.u_frame_clock_gate) opened by a load, by
 DSP_RESET and by the pclk reset. The two handshake flops run on the ungated
 clock, as the synchronizers do, because they change in every round. Both

@@ -121,6 +121,7 @@ top clk_dsp chains (flops)            1,622, 1,623    1,623, 1,639    1,623, 1,6
 pclk chain (flops)                    409             n/a             427
 flops behind gates                    99.3%           99.3%           99.3%
 SLVT share, top and all               22.4%, 23.7%    21.7%, 23.6%    21.7%, 23.5%
+idle and partial power ratio          4.4%, 47.5%     n/a             4.5%, 47.6%
 ====================================  ==============  ==============  ==============
 
 E07's worst hold is still the released scan hop of E03, from

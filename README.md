@@ -61,7 +61,7 @@ The targets and the measured results of both releases are listed below.
 | outline | 2:1 at 54% starting utilization; die at most 31,800 um2 | same die and pins; the LEF view equals release 1.0's | 252.18 x 126.09 um (31,797 um2), 53.8% | C03, C05 | met |
 | SLVT share | <= 35% of cells | top 21.7%, partition 24.0%, all 23.5% | top 22.4%, partition 24.0%, all 23.7% | C03, C05 | met |
 | flops behind clock gates | >= 90% | 99.3% of 12,155 flops | 99.3% of 12,116 flops | C03, C05 | met |
-| idle and partial power | <= 15% and <= 55% of full load | not measured on E07 at this commit (see below) | idle 1.81 mW (4.4%), partial 19.43 mW (47.5%) of 40.88 mW | C03, C05 | met |
+| idle and partial power | <= 15% and <= 55% of full load | idle 1.84 mW (4.5%), partial 19.46 mW (47.6%) of 40.91 mW (`scripts/power_ratio.sh` on E07) | idle 1.81 mW (4.4%), partial 19.43 mW (47.5%) of 40.88 mW | C03, C05 | met |
 | scan | full scan, nine chains, clk_dsp chains within 20% | flush passes on all nine chains: 1,401 to 1,402 in the partitions, 1,639 and 1,623 at the top, 427 on pclk | 1,401 to 1,402 in the partitions, 1,622 and 1,623 at the top, 409 on pclk | C03, C05 | met |
 | throughput, start latency | 1 sample per port per cycle; <= 72 cycles, equal | 1.0; 60 on both ports | 1.0; 60 on both ports | bench `workload` | met |
 | coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 30 of 30 and 19 of 20 (V10) | 100% and 100%; 29 of 30 and 19 of 20 (top), 28 of 30 and 18 of 20 (partition) | C03 | met |
@@ -97,7 +97,6 @@ Closed at this commit:
 Open:
 
 - Release 1.1 misses its own goal on released hold slack: the leaf buffer of the new clk_dsp sinks loads `clknet_0_clk_dsp_regs` and takes 3.7 ps from the released scan hop `u_xbar/port0_sample[15]` to `u_sequencer/frame_cycle[0]` (+4.6 ps at FF against +8.3 ps, goal +5.0 ps, E07), so the ECO configuration is not signed off and the item stands in `signoff/pending`. Hold is met at every corner. The fix, a new leaf that no released hold path shares, needs another ECO run.
-- The idle and partial power ratios of release 1.1 are not measured at this commit. signoff's power check passes on E07 (69.92 mW for the top with the SRAMs, against 69.90 mW in T14), but the own ratio script first ran the release 1.0 bench on the ECO netlist and now takes the patched bench from `DESIGN_JSON`; its run on E07 had not ended at this commit. The ECO adds only the FRAME logic, whose flops are gated but for six handshake and synchronizer flops.
 - `signoff run --release` on the ECO configuration was not run: a release compares with a record that a run of its own must write, and that run (C05) ended too late for a release run before this landing.
 - ECO 1 replaces the whole read decode of `apb_prdata[16:0]` and `apb_pslverr` (304 released gates out, 433 new cells in), because synthesis restructures the decode of u_regs after the patch, and the detailed router reroutes about 1,500 nets around the change.
 - Each partition starts at 56.9% after scan, above the plan's 55%, because the 54% outline leaves no more room once every top strip is at its minimum.

@@ -31,8 +31,10 @@ released hold of T14, and stands in `signoff/pending` with its cause. So
 release 1.1 is not signed off (`runs/e07_signoff_weyburn_rcx_eco1.txt`,
 `runs/e01_e07_eco1.rst`). The own checks on E07 passed: flat timing of both
 levels in both modes and corners, the scan flush of all nine chains, the
-four-state run, the targets, the floorplan check and the views against
-flat timing. The runs that led to it, E01 to E06, are recorded beside it.
+four-state run, the targets, the floorplan check, the views against flat
+timing and the power ratios. In C05 the same checks passed but the power
+report, whose ratio script then ran the release 1.0 bench on the ECO
+netlist and now takes the patched bench. The runs that led to it, E01 to E06, are recorded beside it.
 
 Release 1.0 is commit dfcc7da, with its layout flow of cceb662. A clean
 clone of 874f600, whose release 1.0 build is that of dfcc7da, ran

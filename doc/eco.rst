@@ -76,14 +76,18 @@ first stages named ``sync_stage1`` and fall under the existing bounds.
 The ECO is a scripted stage on the routed top database of release 1.0
 (T14's ``6_final.odb`` as ``make layout`` writes it). The patched RTL is
 synthesized with the top's own settings into the variant eco1, and the
-stage takes from that netlist only what changed. It runs in four sessions,
-the second of which edits, places and repairs.
+stage takes from that netlist only what changed. It runs in the sessions
+below, of which the third edits, places and repairs.
 
-1. ``flow/eco1/cones.tcl`` reads the new netlist and writes, for every
+1. ``flow/eco1/clock_slack.tcl`` times the released database with its own
+   SPEF, one session for each corner and mode, and writes for every
+   register, clock gate and macro the worst hold slack at its data and
+   enable pins and the worst setup slack of the paths that it launches.
+2. ``flow/eco1/cones.tcl`` reads the new netlist and writes, for every
    register and clock gate that the patch adds or changes, the fan-in cone
    of each of its inputs (D, and the enable of a gate) down to registers,
    ports and partition pins.
-2. ``flow/eco1/eco.tcl`` reads the released database and the cones. A net is
+3. ``flow/eco1/eco.tcl`` reads the released database and the cones. A net is
    named by what drives it: a port, a register pin, or a gate function over
    the names of its inputs, with buffers passed through and drive strength
    and Vt left out. Register names match between the two netlists, while
@@ -92,25 +96,29 @@ the second of which edits, places and repairs.
    database lacks is added, and one that it has is rewired only at the
    pins whose cone name differs. The old cones of rewired pins are swept
    until every remaining gate drives something.
-3. The new cells are placed at the mean of their neighbours, legalized with
-   every released cell locked, and hung on the tree. The new clock gates
-   and ungated flops of each clock get a leaf buffer of their own, of the
-   same cell as the nearest released leaf buffer and driven from the same
-   net, so the tree keeps its depth and no released leaf net gains load.
-   The gated flops hang on their own gate. The new scan flops are stitched into the released chain
-   link of their clock nearest to them, and the synchronizer flops stay
-   plain. Each new endpoint on a released net gets a buffer of its own on
-   that branch, and hold and slew are repaired with the released nets
-   marked dont_touch, at placement and again at the incremental global
-   route, to twice the flow's margin, because the estimated wires of the
-   new clock branches read hold more hopefully than extraction. The global route is written as ``eco1_grt.odb`` and judged there.
-4. ``flow/eco1/route.tcl`` routes in detail from that global route and
-   fills.
-5. ``flow/eco1/hold_fix.tcl`` extracts the routed wires and gives each new
-   data pin still under the flow's 15 ps hold margin a hold buffer of its
-   own, routes the change and writes ``5_route.odb`` of the variant eco1.
-   The flow's own final stage then writes the database, netlist, SPEF and
-   GDS of the ECO.
+4. In the same session the new cells are placed at the mean of their
+   neighbours and legalized with every released cell locked. The new clock
+   gates and ungated flops of each clock get a leaf buffer of their own,
+   of the same cell as a released leaf buffer, placed beside it and driven
+   from the same net, so the tree keeps its depth and no released leaf net
+   gains load. The buffer's input still loads that parent net and delays
+   every register below it by a few ps, so the released leaf buffer is the
+   nearest one whose parent net feeds only registers with at least 15 ps
+   of released hold slack and 215 ps of released setup slack, from step 1.
+   These are the ECO's goals (+5 ps and +191 ps) with 10 ps and 24 ps to
+   spare for the load and for the estimated wires of the session. The
+   gated flops hang on their own gate. The new scan flops are stitched
+   into the released chain link of their clock nearest to them, and the
+   synchronizer flops stay plain. Each new endpoint on a released net gets
+   a buffer of its own on that branch, and hold and slew are repaired with
+   the released nets marked dont_touch, at placement and again at the
+   incremental global route, to twice the flow's margin, because the
+   estimated wires of the new clock branches read hold more hopefully than
+   extraction. The global route is written as ``eco1_grt.odb`` and judged
+   there.
+5. ``flow/eco1/route.tcl`` routes in detail from that global route, fills
+   and writes ``5_route.odb`` of the variant eco1. The flow's own final
+   stage then writes the database, netlist, SPEF and GDS of the ECO.
 
 Synthesis of the patched module restructures the whole read decode of
 u_regs, so the cones of ``apb_prdata[16:0]`` and ``apb_pslverr`` find few of
@@ -121,7 +129,7 @@ gates of the old read decode, which ``make eco_frozen`` names in the frozen
 table of the sign-off configuration, and moves and resizes no released
 cell.
 
-``make eco`` runs the four sessions after ``make layout``, ``make eco_grt``
+``make eco`` runs these steps after ``make layout``, ``make eco_grt``
 stops at the global route, and ``make signoff`` builds release 1.0, then
 the ECO, and signs off all three configurations.
 

@@ -671,9 +671,8 @@ proc sta_pin {iterm} {
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
-# A leaf net of a clock is one that reaches its port through buffers and
-# inverters only, with no gate on the way. Each new gate and ungated flop
-# hangs on the leaf net of its clock whose driver is nearest.
+# A clock net's root is the port that it reaches through buffers and
+# inverters only, or "gated" when a clock gate lies on the way.
 proc clock_root {net} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "INPUT"} {
@@ -693,26 +692,110 @@ proc clock_root {net} {
   return none
 }
 
-set leaf_nets [dict create]
-foreach inst [$block getInsts] {
-  if {![dict exists $released [$inst getName]] || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
-    continue
+# Registers, gates and macros below a clock net
+proc clock_subtree {net} {
+  set cells {}
+  if {$net eq "NULL"} {
+    return $cells
   }
-  set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL" || [dict exists $leaf_nets [$net getName]]} {
-    continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    set base   [base_master [$master getName]]
+    if {[regexp {^(BUF|INV|CKINV|HB)} $base]} {
+      lappend cells {*}[clock_subtree [[$inst findITerm Y] getNet]]
+    } elseif {[is_register_master $master]} {
+      lappend cells $inst
+      if {[string match ICG* $base]} {
+        lappend cells {*}[clock_subtree [[$inst findITerm GCLK] getNet]]
+      }
+    }
   }
-  dict set leaf_nets [$net getName] [list $net [clock_root $net]]
+  return $cells
 }
 
-# A new sink on a released leaf net would add load and wire to it, which
-# delays every released flop there by a few ps and slows its clock edges
-# (E03: hold -4.0 ps at FF on a released scan hop, clock slew 64.1 ps at TT
-# against 60). The new sinks of each clock therefore get a leaf buffer of
-# their own, beside the nearest released leaf buffer of that clock and of
-# the same cell, driven from the same net, so the tree keeps its depth and
-# the released leaf nets keep their loads.
-set leaf_serial 0
+# Released slack of each register, worst over both corners and both modes
+set base_slack [dict create]
+foreach file $::env(ECO_SLACK_FILES) {
+  set input [open $file r]
+  foreach line [split [read $input] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign [split $line " "] name hold setup
+    if {[dict exists $base_slack $name]} {
+      lassign [dict get $base_slack $name] hold_before setup_before
+      set hold  [expr {min($hold, $hold_before)}]
+      set setup [expr {min($setup, $setup_before)}]
+    }
+    dict set base_slack $name [list $hold $setup]
+  }
+  close $input
+}
+if {[dict size $base_slack] == 0} {
+  utl::error FLW 966 "eco: no released slack in $::env(ECO_SLACK_FILES)"
+}
+
+# A new sink on a released leaf net adds load and wire to it, which delays
+# every released flop there by a few ps (E03: hold -4.0 ps at FF on a
+# released scan hop). A leaf buffer of their own, driven from the net of the
+# nearest released leaf buffer, kept the leaf nets but loaded the tree's
+# first level and delayed all its registers by 4 ps (E07: a released scan
+# hop from +8.3 to +4.6 ps at FF). The new buffer therefore goes beside a
+# released leaf buffer whose parent net feeds only registers with released
+# hold and setup slack to spare, as the released database's own timing
+# gives them, so the tree keeps its depth and no released path that the
+# extra load slows is short of its goal.
+set spare_hold  15.0
+set spare_setup 215.0
+
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $released [$inst getName]]} {
+    continue
+  }
+  set base [base_master [[$inst getMaster] getName]]
+  if {![regexp {^(BUF|INV|CKINV)} $base] || [$inst findITerm A] eq "NULL"} {
+    continue
+  }
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+    continue
+  }
+  set drives_registers 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal] && [is_register_master [[$iterm getInst] getMaster]]} {
+      set drives_registers 1
+    }
+  }
+  if {$drives_registers} {
+    lappend leaf_buffers [list $inst $input [clock_root $input]]
+  }
+}
+
+set parent_slack [dict create]
+proc parent_slack {net} {
+  global parent_slack base_slack
+  set name [$net getName]
+  if {![dict exists $parent_slack $name]} {
+    set hold  1e9
+    set setup 1e9
+    foreach inst [clock_subtree $net] {
+      if {[dict exists $base_slack [$inst getName]]} {
+        lassign [dict get $base_slack [$inst getName]] cell_hold cell_setup
+        set hold  [expr {min($hold, $cell_hold)}]
+        set setup [expr {min($setup, $cell_setup)}]
+      }
+    }
+    dict set parent_slack $name [list $hold $setup]
+  }
+  return [dict get $parent_slack $name]
+}
+
 foreach port $clock_ports {
   set sinks {}
   foreach sink $clock_sinks {
@@ -730,27 +813,28 @@ foreach port $clock_ports {
   }
   lassign [mean $points] x y
 
-  set nearest     "NULL"
-  set nearest_far 0
-  dict for {name entry} $leaf_nets {
-    lassign $entry net root
+  set choices {}
+  foreach entry $leaf_buffers {
+    lassign $entry inst parent root
     if {$root ne $port} {
       continue
     }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      lassign [center [$iterm getInst]] driver_x driver_y
-      set far [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-      if {$nearest eq "NULL" || $far < $nearest_far} {
-        set nearest     [$iterm getInst]
-        set nearest_far $far
-      }
+    lassign [center $inst] buffer_x buffer_y
+    set far [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    lappend choices [list $inst $parent $far {*}[parent_slack $parent]]
+  }
+  set nearest "NULL"
+  foreach choice [lsort -integer -index 2 $choices] {
+    lassign $choice inst parent far hold setup
+    if {$hold >= $spare_hold && $setup >= $spare_setup} {
+      set nearest $inst
+      break
     }
+    puts [format "  clock %s: %s on %s passed over, %.1f um away, released hold %.2f ps, setup %.2f ps" \
+      $port [$inst getName] [$parent getName] [expr {$far / 1000.0}] $hold $setup]
   }
   if {$nearest eq "NULL"} {
-    utl::error FLW 965 "eco: no leaf buffer of $port"
+    utl::error FLW 965 "eco: no leaf buffer of $port with released slack to spare"
   }
 
   set parent [[$nearest findITerm A] getNet]
@@ -759,8 +843,9 @@ foreach port $clock_ports {
   $leaf setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $leaf
-  set master [$buffer getMaster]
-  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  lassign [$nearest getLocation] buffer_x buffer_y
+  $buffer setLocation [expr {$buffer_x + [[$nearest getMaster] getWidth]}] $buffer_y
+  $buffer setOrient [$nearest getOrient]
   $buffer setPlacementStatus PLACED
   dict set created "eco1_clkbuf_$port" $buffer
   touch $parent
@@ -768,8 +853,11 @@ foreach port $clock_ports {
     lassign $sink inst pin
     [$inst findITerm $pin] connect $leaf
   }
-  puts [format "  clock %d sinks of %s on eco1_clkbuf_%s, beside %s on %s" \
-    [llength $sinks] $port $port [$nearest getName] [$parent getName]]
+  lassign [parent_slack $parent] hold setup
+  lassign [center $nearest] buffer_x buffer_y
+  puts [format "  clock %d sinks of %s on eco1_clkbuf_%s, beside %s on %s, %.1f um from the sinks, released hold %.2f ps, setup %.2f ps" \
+    [llength $sinks] $port $port [$nearest getName] [$parent getName] \
+    [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / 1000.0}] $hold $setup]
 }
 legalize
 

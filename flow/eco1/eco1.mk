@@ -24,7 +24,7 @@ ECO_MAKE = $(MAKE) -C $(RCX_ROOT) -f $(FLOW_HOME)/Makefile \
              VERILOG_FILES="$(ECO_VERILOG)" \
              SDC_FILE=$(ECO_SRC)/constraints/weyburn_rcx.func.sdc
 
-.PHONY: eco_src eco_synth eco eco_grt eco_route eco_plan
+.PHONY: eco_src eco_synth eco_slack eco eco_grt eco_route eco_plan
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -58,11 +58,28 @@ eco_synth: eco_src
 ECO_BASE = $(TOP_RESULTS)/6_final.odb
 
 ECO_RUN = $(ECO_MAKE) run ECO_BASE_ODB=$(ECO_BASE) ECO_CONES=$(ECO_RESULTS)/cones.tcl \
-            ECO_SYNTH_ODB=$(ECO_RESULTS)/1_synth.odb ECO_SDC=$(ECO_SRC)/constraints/weyburn_rcx.func.sdc
+            ECO_SYNTH_ODB=$(ECO_RESULTS)/1_synth.odb ECO_SDC=$(ECO_SRC)/constraints/weyburn_rcx.func.sdc \
+            ECO_SLACK_FILES="$(ECO_SLACK)"
+
+# Released slack by register at each corner and in each mode, from the
+# released database and its own SPEF, which picks the branch of the clock
+# tree that the new sinks hang on. The four sessions run side by side.
+ECO_SLACK = $(foreach corner,slow fast,$(foreach mode,func shift,$(ECO_RESULTS)/eco1_slack_$(corner)_$(mode).txt))
+
+eco_slack: eco_synth
+	rm -f $(ECO_SLACK)
+	pids=""; \
+	for corner in slow fast; do for mode in func shift; do \
+	  $(ECO_MAKE) run RUN_SCRIPT=$(RCX_ROOT)/flow/eco1/clock_slack.tcl RUN_LOG_NAME_STEM=eco1_slack_$${corner}_$$mode \
+	    NUM_CORES=1 CORNERS=$$corner ECO_BASE_ODB=$(ECO_BASE) ECO_SLACK_SDC=$(RCX_ROOT)/constraints/weyburn_rcx.$$mode.sdc \
+	    ECO_SLACK_OUT=$(ECO_RESULTS)/eco1_slack_$${corner}_$$mode.txt > /dev/null & pids="$$pids $$!"; \
+	done; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	$(foreach file,$(ECO_SLACK),test -s $(file) &&) true
 
 # The flow's run target pipes through tee, so each step checks its output.
 # The global route is judged before detailed routing starts from it.
-eco_grt: eco_synth
+eco_grt: eco_slack
 	rm -f $(ECO_RESULTS)/cones.tcl $(ECO_RESULTS)/eco1_grt.odb $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_*
 	$(ECO_RUN) RUN_SCRIPT=$(RCX_ROOT)/flow/eco1/cones.tcl RUN_LOG_NAME_STEM=eco1_cones
 	test -s $(ECO_RESULTS)/cones.tcl
@@ -82,7 +99,7 @@ eco: eco_grt
 
 # What the patch adds, rewires and removes, from the new netlist and the
 # released database alone. It writes no database and leaves the results.
-eco_plan: eco_synth
+eco_plan: eco_slack
 	$(ECO_RUN) RUN_SCRIPT=$(RCX_ROOT)/flow/eco1/cones.tcl RUN_LOG_NAME_STEM=eco1_cones
 	$(ECO_RUN) RUN_SCRIPT=$(RCX_ROOT)/flow/eco1/eco.tcl RUN_LOG_NAME_STEM=eco1_plan ECO_PLAN_ONLY=1
 

@@ -30,16 +30,16 @@ weyburn_rcx,timed_endpoints,17240
 weyburn_rcx,wire_length_um,112984
 weyburn_rcx_eco1,bench_samples_per_port_cycle,1
 weyburn_rcx_eco1,bench_start_latency_cycles,60
-weyburn_rcx_eco1,cell_area_um2,2623.88
+weyburn_rcx_eco1,cell_area_um2,2622.14
 weyburn_rcx_eco1,core_area_um2,30985
 weyburn_rcx_eco1,die_area_um2,31797.4
 weyburn_rcx_eco1,excepted_endpoints,1662
 weyburn_rcx_eco1,exceptions,22
-weyburn_rcx_eco1,hold_slack_ns,0.004562
+weyburn_rcx_eco1,hold_slack_ns,0.006547
 weyburn_rcx_eco1,max_delays_ns,0.941
 weyburn_rcx_eco1,period_ns,0.941
-weyburn_rcx_eco1,power_mw,69.9237
-weyburn_rcx_eco1,setup_slack_ns,0.19144
+weyburn_rcx_eco1,power_mw,69.9224
+weyburn_rcx_eco1,setup_slack_ns,0.191496
 weyburn_rcx_eco1,synth_cells,12727
 weyburn_rcx_eco1,timed_endpoints,17392
-weyburn_rcx_eco1,wire_length_um,117065
+weyburn_rcx_eco1,wire_length_um,116983

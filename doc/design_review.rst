@@ -163,7 +163,7 @@ E10    Software could not tell when FRAME shows a count       low       A FRAME 
 =====  =====================================================  ========  =====================================================  ==========================
 
 The results of E1 to E10 on the patched bench (V10 of the Weyburn-RCX
-Verification) and on the ECO database of run E07 are listed below.
+Verification) and on the ECO database of run E08 are listed below.
 
 =====  =========================================================================
 Id     Result
@@ -172,18 +172,21 @@ E1     VALID reads 0 in the first access after ``presetn`` and a timed commit
        from the first VALID read lands (V10, r8_resets).
 E2     Every FRAME read around ``rst_dsp_n`` stepped across a round is a whole
        index within the bound (V10, reset_edges), and signoff crossings
-       passes on E07 with the frame index as a qualified crossing.
+       passes on E08 with the frame index as a qualified crossing.
 E3     A clk_dsp reset after the write with GO clears PENDING and nothing
        applies (V10, r8_resets).
 E4     The new gates carry their enable cones, and the gated flops hang on
-       them (E07 flow log). Equivalence passes on the ECO database against the resynthesized patch (6 of 6 items, C05).
+       them (E08 flow log). Equivalence passes on the ECO database against
+       the resynthesized patch (6 of 6 items, E08).
 E5     The patched bench passes with coverage of every line and branch and
        30 of 30 and 19 of 20 mutants caught (V10).
 E6     18 new endpoints on released nets got a branch buffer, and every new
-       path meets hold at sign-off (E07). A released scan hop lost 3.7 ps
-       to the new leaf buffer's load and misses the ECO's own goal, which
-       stands in the pending list.
-E7     The scan flush passes on all nine chains of E07, with the two new
+       path meets hold at sign-off (E08). In E07 a released scan hop lost
+       3.7 ps to the load of the new leaf buffer. The new leaf buffers now
+       hang on a branch whose released registers have hold and setup to
+       spare, and the top's hold is +6.5 ps at FF against the goal of
+       +5.0 ps (E08).
+E7     The scan flush passes on all nine chains of E08, with the two new
        synchronizers off the chains.
 E8     Timed commits at FRAME + 11 with the accesses back to back land
        exactly at all 96 phases of frame and round (V10, r1_channels).

@@ -122,9 +122,9 @@ below, of which the third edits, places and repairs.
 
 Synthesis of the patched module restructures the whole read decode of
 u_regs, so the cones of ``apb_prdata[16:0]`` and ``apb_pslverr`` find few of
-their gates in the database. The ECO of run E07 adds 524 cells: 433 from the
+their gates in the database. The ECO of run E08 adds 507 cells: 433 from the
 new netlist (41 registers and clock gates, 392 gates), two leaf clock
-buffers, 18 branch buffers and 71 hold and slew buffers. It removes 304
+buffers, 18 branch buffers and 54 hold and slew buffers. It removes 304
 gates of the old read decode, which ``make eco_frozen`` names in the frozen
 table of the sign-off configuration, and moves and resizes no released
 cell.
@@ -156,23 +156,28 @@ floorplan check.
 5. Results
 ==========
 
-The ECO of run E07 (commit 8a4073e) was built again from a clean clone in
-run C05, on that clone's own release 1.0 databases, and gave the same
-database byte for byte. Its figures against release 1.0 (T14) are listed
-below, and the record of runs E01 to E07 gives the runs that led to it.
+The ECO of run E08 (commit 621ce9e) signs off. Its sign-off run with
+``RECORD=1`` passed every check, and ``signoff run --release`` then gave
+SIGNOFF PASS with nothing open. In the clone of run C05, ``make eco`` on
+that clone's own release 1.0 databases gave the same database byte for
+byte. Its figures against release 1.0 (T14) and the ECO before it (E07)
+are listed below, and the records of runs E01 to E08 give the runs that
+led to it.
 
-===================================  ============  ============
-Figure                               T14           E07
-===================================  ============  ============
-top setup at SS (ps)                 +192.1        +191.4
-top hold at FF (ps)                  +5.2          +4.6
-flat hold at SS and FF (ps)          +32.3, +6.9   +31.8, +4.6
-latest register at SS and FF (ps)    259.1, 181.0  259.1, 181.0
-skew at SS and FF (ps)               60.3, 48.8    59.4, 48.3
-cells added, removed, moved          n/a           524, 304, 0
-===================================  ============  ============
+===================================  ============  ============  ============
+Figure                               T14           E07           E08
+===================================  ============  ============  ============
+top setup at SS (ps)                 +192.1        +191.4        +191.5
+top hold at FF (ps)                  +5.2          +4.6          +6.5
+flat hold at SS and FF (ps)          +32.3, +6.9   +31.8, +4.6   +32.2, +6.5
+latest register at SS and FF (ps)    259.1, 181.0  259.1, 181.0  259.1, 181.0
+skew at SS and FF (ps)               60.3, 48.8    59.4, 48.3    59.0, 48.1
+cells added, removed, moved          n/a           524, 304, 0   507, 304, 0
+nets rerouted                        n/a           1,635         1,605
+===================================  ============  ============  ============
 
-The top's hold at FF misses the ECO's own goal of +5.0 ps by 0.4 ps on a
-released scan hop whose leaf now sits behind a more loaded net (section 3,
-step 3), so the ECO configuration is not signed off and the item stands in
-the pending list.
+E07 missed the ECO's goal on released hold, because its clk_dsp leaf
+buffer loaded the first level of the register tree. In E08 the flat worst
+hold at FF is a released path at +6.5 ps, 0.5 ps below its own figure in
+T14, because detailed routing lengthened some released clock wires near
+the patch.

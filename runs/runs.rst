@@ -49,6 +49,8 @@ C05    both         make signoff     be51189       as P07     0          as T14 
 E03    ECO 1 top    whole sign-off   eco 874f600   +191.5     0          +4.3     0         0    n/a        +460
 E05    ECO 1 top    sign-off, part   eco 4eb790d   +191.5     0          -3.6     0         n/a  n/a        +458
 E07    ECO 1 top    whole sign-off   eco 8a4073e   +191.4     0          +4.6     0         0    2,624      +524
+E08    ECO 1 top    whole sign-off   eco 621ce9e   +191.5     0          +6.5     0         0    2,622      +507
+C06    ECO 1 top    make eco, clone  eco 621ce9e   as E08     0          as E08   0         0    as E08     as E08
 =====  ===========  ===============  ============  =========  =========  =======  ========  ===  =========  =======
 
 Area and cells are synthesized figures for P01 and P02 and placed figures
@@ -81,4 +83,6 @@ The records are:
 * T13 and T14, the top rebuilt on P07 with early output arcs and pin limits in both levels' views, checked against flat timing (t13_t14_views.rst, t14_check_views.txt)
 * C03, ``RECORD=1 make signoff`` of a clean clone of cceb662, which rebuilt P07 and T14 byte for byte, and the release runs on its databases (c03_make_signoff.txt, c03_power_report.txt, release_1_0.txt)
 * C05, ``make signoff`` of a clean clone of 874f600: release 1.0 rebuilt byte for byte and signed off again, then the ECO of 8a4073e on the clone's own databases (c05_make_signoff.txt)
-* E01 to E07, ECO 1 on the routed top of release 1.0, its global-route trials and its sign-off (e01_e07_eco1.rst, e07_signoff_weyburn_rcx_eco1.txt, release_1_1.txt, eco1_routed.png)
+* E01 to E07, ECO 1 on the routed top of release 1.0, its global-route trials and its sign-off (e01_e07_eco1.rst, e07_signoff_weyburn_rcx_eco1.txt)
+* E08, ECO 1 with its new clock leaves on a branch whose released registers have slack to spare, its sign-off with RECORD=1, the own checks and the release run (e08_eco1.rst, e08_signoff_weyburn_rcx_eco1.txt, e08_own_checks.txt, release_1_1.txt, eco1_routed.png)
+* C06, ``make eco`` of bfdab10 in the clone of C05 on that clone's own release 1.0 databases, and ``scripts/signoff_eco1.sh`` there at ab90294 (e08_eco1.rst, section 3)

@@ -93,4 +93,9 @@ In the clone of run C05, whose release 1.0 databases come from its own
 clean ``make layout`` and equal T14 and P07 byte for byte, ``make eco`` at
 commit bfdab10 gave E08's ``6_final.odb`` and ``6_final.v`` byte for byte.
 Its SPEF, GDS and synthesized netlist differ only in the date, the GDS time
-stamp and the source paths.
+stamp and the source paths. ``make eco_handoff eco_check_views`` and
+``scripts/signoff_eco1.sh`` then ran there at ab90294, which adds only
+records, and compared with E08's record: SIGNOFF PASS of the ECO
+configuration (31 passed, lock not applicable without the locked files
+beside the clone), and every own check passed with E08's figures
+(``c06_eco_signoff.txt``).

@@ -85,4 +85,4 @@ The records are:
 * C05, ``make signoff`` of a clean clone of 874f600: release 1.0 rebuilt byte for byte and signed off again, then the ECO of 8a4073e on the clone's own databases (c05_make_signoff.txt)
 * E01 to E07, ECO 1 on the routed top of release 1.0, its global-route trials and its sign-off (e01_e07_eco1.rst, e07_signoff_weyburn_rcx_eco1.txt)
 * E08, ECO 1 with its new clock leaves on a branch whose released registers have slack to spare, its sign-off with RECORD=1, the own checks and the release run (e08_eco1.rst, e08_signoff_weyburn_rcx_eco1.txt, e08_own_checks.txt, release_1_1.txt, eco1_routed.png)
-* C06, ``make eco`` of bfdab10 in the clone of C05 on that clone's own release 1.0 databases, and ``scripts/signoff_eco1.sh`` there at ab90294 (e08_eco1.rst, section 3)
+* C06, ``make eco`` of bfdab10 in the clone of C05 on that clone's own release 1.0 databases, and ``scripts/signoff_eco1.sh`` there at ab90294, with SIGNOFF PASS (e08_eco1.rst, section 3, c06_eco_signoff.txt)

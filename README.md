@@ -31,7 +31,9 @@ check passed on E08's database: flat timing of both levels in both modes
 and corners, the scan flush of all nine chains, the four-state run, the
 targets, the floorplan check, the views against flat timing and the power
 ratios (`runs/e08_own_checks.txt`). In the clone of run C05, `make eco` on
-its own release 1.0 databases gave E08's database byte for byte (run C06).
+its own release 1.0 databases gave E08's database byte for byte, and
+`scripts/signoff_eco1.sh` there gave SIGNOFF PASS and passed every own
+check with E08's figures (run C06, `runs/c06_eco_signoff.txt`).
 The runs that led to it, E01 to E07, are recorded beside it
 (`runs/e01_e07_eco1.rst`, `runs/e08_eco1.rst`).
 

@@ -160,7 +160,9 @@ The ECO of run E08 (commit 621ce9e) signs off. Its sign-off run with
 ``RECORD=1`` passed every check, and ``signoff run --release`` then gave
 SIGNOFF PASS with nothing open. In the clone of run C05, ``make eco`` on
 that clone's own release 1.0 databases gave the same database byte for
-byte. Its figures against release 1.0 (T14) and the ECO before it (E07)
+byte, and ``make signoff`` as one piece in a clean clone of 8f62b44 (run
+C07) rebuilt release 1.0 and the ECO byte for byte and signed off all three
+configurations. Its figures against release 1.0 (T14) and the ECO before it (E07)
 are listed below, and the records of runs E01 to E08 give the runs that
 led to it.
 

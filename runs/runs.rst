@@ -51,6 +51,7 @@ E05    ECO 1 top    sign-off, part   eco 4eb790d   +191.5     0          -3.6   
 E07    ECO 1 top    whole sign-off   eco 8a4073e   +191.4     0          +4.6     0         0    2,624      +524
 E08    ECO 1 top    whole sign-off   eco 621ce9e   +191.5     0          +6.5     0         0    2,622      +507
 C06    ECO 1 top    make eco, clone  eco 621ce9e   as E08     0          as E08   0         0    as E08     as E08
+C07    both, ECO 1  make signoff     be51189       as E08     0          as E08     0         0    as E08     as E08
 =====  ===========  ===============  ============  =========  =========  =======  ========  ===  =========  =======
 
 Area and cells are synthesized figures for P01 and P02 and placed figures
@@ -86,3 +87,4 @@ The records are:
 * E01 to E07, ECO 1 on the routed top of release 1.0, its global-route trials and its sign-off (e01_e07_eco1.rst, e07_signoff_weyburn_rcx_eco1.txt)
 * E08, ECO 1 with its new clock leaves on a branch whose released registers have slack to spare, its sign-off with RECORD=1, the own checks and the release run (e08_eco1.rst, e08_signoff_weyburn_rcx_eco1.txt, e08_own_checks.txt, release_1_1.txt, eco1_routed.png)
 * C06, ``make eco`` of bfdab10 in the clone of C05 on that clone's own release 1.0 databases, and ``scripts/signoff_eco1.sh`` there at ab90294, with SIGNOFF PASS (e08_eco1.rst, section 3, c06_eco_signoff.txt)
+* C07, ``make signoff`` as one piece in a clean clone of 8f62b44: P07, T14 and E08 rebuilt byte for byte, SIGNOFF PASS at rcx_port, weyburn_rcx and the ECO configuration, every own check passing on both top databases, 3 h 23 min on 8 threads (c07_make_signoff.txt)

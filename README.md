@@ -34,6 +34,11 @@ ratios (`runs/e08_own_checks.txt`). In the clone of run C05, `make eco` on
 its own release 1.0 databases gave E08's database byte for byte, and
 `scripts/signoff_eco1.sh` there gave SIGNOFF PASS and passed every own
 check with E08's figures (run C06, `runs/c06_eco_signoff.txt`).
+`make signoff` as one piece in a clean clone of 8f62b44 (run C07, 3 h 23 min
+on 8 threads, `runs/c07_make_signoff.txt`) rebuilt P07, T14 and E08 byte for
+byte, gave SIGNOFF PASS at `rcx_port`, `weyburn_rcx` and the ECO
+configuration, and passed every own check on both top databases with the
+figures of the table below.
 The runs that led to it, E01 to E07, are recorded beside it
 (`runs/e01_e07_eco1.rst`, `runs/e08_eco1.rst`).
 
@@ -94,12 +99,11 @@ Closed at this commit:
 - Hold repair at its cause. The scan chains are reordered by clock leaf after the tree and the margin comes from the measured difference between the tree stage and extraction, so the partition carries 642 hold buffers instead of 3,608 and the top 1,460 instead of 5,370 (P06, T14).
 - The clock trees. Both are SLVT, the DAC registers have their own branch and leaf buffers, the last port branch buffer sits at the partition's clock pin, and the balance never lengthens the port branches, so the latest register lands at 259.1 ps at SS against 338.7 ps in T08.
 - The hand-off views. Both levels' Liberty views carry an early and a late arc for each output, the partition's views limit the slew and load at its pins, and the top repairs to those limits, so all 466 port figures of both views agree with flat timing within 5 ps (T14, C03).
-- `make signoff` from a clean clone, with SIGNOFF PASS at both levels, and reproducible builds at a pinned thread count (8): clean clones rebuilt both levels byte for byte (C01 of 5ddae39, C02 of 46ea5cf, C03 of cceb662 against P07 and T14).
+- `make signoff` as one piece from a clean clone of 8f62b44, which builds release 1.0 and the ECO and signs off all three configurations (C07). Builds are reproducible at a pinned thread count (8): clean clones rebuilt both levels byte for byte (C01 of 5ddae39 and C02 of 46ea5cf against P07 with T11 and T12, C03 of cceb662, C05 of 874f600 and C07 against P07 and T14), and the ECO databases of C06 and C07 equal E08's.
 - The power and IR report (`doc/power.rst`, `runs/c03_power_report.txt`) and the hand-off views in `views/`, which the whole sign-off run compares with the views it rebuilds.
 
 Open:
 
-- `make signoff` as one piece from a clean clone of this commit was not run, because it takes about four and a half hours. Its release 1.0 part is that of run C05 (a clean clone of 874f600, whose release 1.0 inputs are unchanged since), and its ECO part was run in C05's clone (C06: `make eco`, `make eco_handoff` and `scripts/signoff_eco1.sh`).
 - In E08 the flat worst hold at FF, +6.5 ps, is a released path (`u_band_fifo_5/band_sample[13]` to `u_xbar/band_held[93]`) that lost 0.5 ps against T14, because the incremental detailed route lengthened some released clock wires near the patch. It is within the ECO's goal, and hold is met at every corner.
 - ECO 1 replaces the whole read decode of `apb_prdata[16:0]` and `apb_pslverr` (304 released gates out, 433 new cells in), because synthesis restructures the decode of u_regs after the patch, and the detailed router reroutes about 1,500 nets around the change.
 - Each partition starts at 56.9% after scan, above the plan's 55%, because the 54% outline leaves no more room once every top strip is at its minimum.
@@ -126,7 +130,7 @@ and Python 3. Nothing else is fetched.
 | `make tables` | regenerates `rtl/rcx_tables_pkg.sv` (sine, twiddles, coefficients) |
 | `make place` | both levels through detailed placement |
 | `make layout` | both levels to GDS, the partition first, since the top reads its views |
-| `make signoff` | `make layout` (about 75 minutes on 8 threads from a clean clone), then the whole `signoff` run of each level, the hand-off views and the project's own checks on the layout (`scripts/signoff_all.sh`, about an hour more), then `make eco` and the same for release 1.1 (`scripts/signoff_eco1.sh`); `RECORD=1 make signoff` writes the runs' figures into `runs/signoff.csv` instead of comparing them |
+| `make signoff` | `make layout` (53 minutes on 8 threads from a clean clone in C07), then the whole `signoff` run of each level, the hand-off views and the project's own checks on the layout (`scripts/signoff_all.sh`, 65 minutes), then `make eco` (27 minutes) and the same checks for release 1.1 (`scripts/signoff_eco1.sh`, 58 minutes); `RECORD=1 make signoff` writes the runs' figures into `runs/signoff.csv` instead of comparing them |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of the block in `build/handoff/`; `make views` copies the text views into `views/` |
 | `make power_report TOP_RUN=.. PORT_RUN=..` | standard-cell power by level and workload, the SRAM estimate, and signoff's IR drop by rail and level |
 | `make eco` | release 1.1: applies `eco/eco1.patch` to a copy of the sources (`make eco_src`), resynthesizes it and runs the ECO on the routed top of `make layout` (about 35 minutes on 8 threads); `make eco_slack` times the released database for the choice of clock branch, `make eco_grt` stops at the incremental global route and `make eco_plan` only lists what the patch changes |

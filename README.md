@@ -142,11 +142,10 @@ the layout are `scripts/flat_timing.sh`, `scripts/power_ratio.sh` (inside
 `scripts/check_targets.tcl`, `scripts/check_floorplan.tcl`,
 `scripts/check_views.sh` and `scripts/fourstate.sh`; each has been seen to
 fail on a bad input (`--selftest` or the cases in `tests/cases/`).
-A clean clone of commit ab90294 passed `make ci` (`.ci/run`, empty HOME
-and environment) with 21 passed, 0 failed, in 74 minutes with
-`CI_THREADS=4` on a machine busy with two sign-off runs. Later commits
-change only records and documents. The bench of release 1.1 with its
-coverage and mutants is among the longest steps. The own checks also run on the ECO
+A clean clone of commit f559a1a passed `make ci` (`.ci/run`, empty HOME
+and environment) with 21 passed, 0 failed, in 54 minutes at the default 8
+threads on an otherwise idle machine. The bench of release 1.1 with its
+coverage and mutants is the longest step (22 minutes). The own checks also run on the ECO
 database with the overrides that `scripts/signoff_eco1.sh` sets, and
 `scripts/power_ratio.sh` takes the patched bench from `DESIGN_JSON`.
 

@@ -7,7 +7,6 @@ export FLOW_HOME
 
 include flow/rcx_port/rcx_port.mk
 include flow/weyburn_rcx/weyburn_rcx.mk
-include flow/eco1/eco1.mk
 
 PYTHON ?= python3
 
@@ -73,14 +72,9 @@ power_report:
 # Sign-off
 # ----------------------------------------------------------------------------
 # The whole signoff run of each level, then the project's own checks on the
-# routed databases, for release 1.0 and then for ECO 1 on top of it. Every
-# step runs, and the target fails if any failed.
+# routed databases.
 signoff: layout
-	status=0; \
-	bash scripts/signoff_all.sh || status=1; \
-	$(MAKE) eco eco_handoff eco_check_views || status=1; \
-	bash scripts/signoff_eco1.sh || status=1; \
-	exit $$status
+	bash scripts/signoff_all.sh
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -168,3 +168,12 @@ set_false_path -hold -from [all_registers -clock clk_dsp -cells] -to $apb_first_
 set_max_delay 941 -ignore_clock_latency -from $staged_registers -to $shadow_registers
 # Staged configuration bus, no hold relation.
 set_false_path -hold -from $staged_registers -to $shadow_registers
+
+# The frame index hold register is still from the frame acknowledge until
+# after the pclk side loads it, which comes two or more pclk edges after the
+# acknowledge rises, so one clk_dsp period keeps every bit settled.
+set frame_hold_registers  [registers_named *u_sequencer*frame_hold*]
+set frame_value_registers [registers_named *u_regs*frame_value*]
+set_max_delay 941 -ignore_clock_latency -from $frame_hold_registers -to $frame_value_registers
+# Frame index bus, no hold relation.
+set_false_path -hold -from $frame_hold_registers -to $frame_value_registers

@@ -25,6 +25,9 @@ module rcx_regs (
   input  logic [7:0]   dsp_align_lost,
   input  logic         commit_acknowledge,
   output logic         commit_request,
+  input  logic         frame_acknowledge,
+  input  logic [15:0]  frame_hold,
+  output logic         frame_request,
   output logic         staged_arm,
   output logic [1:0]   staged_port_enable,
   output logic [7:0]   staged_slot_enable,
@@ -42,12 +45,13 @@ module rcx_regs (
   localparam logic [9:0]  WORD_COMMIT       = 10'h001;
   localparam logic [9:0]  WORD_STATUS       = 10'h002;
   localparam logic [9:0]  WORD_COMMIT_FRAME = 10'h003;
+  localparam logic [9:0]  WORD_FRAME        = 10'h004;
   localparam logic [6:0]  WORD_SLOT_CFG     = 7'h02;
   localparam logic [6:0]  WORD_NCO_FREQ     = 7'h04;
   localparam logic [8:0]  WORD_GAIN         = 9'h018;
   localparam logic [9:0]  WORD_ID           = 10'h03F;
 
-  localparam logic [31:0] ID_VALUE          = 32'h5243_5801;
+  localparam logic [31:0] ID_VALUE          = 32'h5243_5802;
   localparam logic [15:0] GAIN_UNITY        = 16'd1024;
 
   // ==========================================================================
@@ -118,6 +122,7 @@ module rcx_regs (
   logic       hit_commit;
   logic       hit_status;
   logic       hit_commit_frame;
+  logic       hit_frame;
   logic       hit_slot_cfg;
   logic       hit_nco_freq;
   logic       hit_gain;
@@ -135,13 +140,14 @@ module rcx_regs (
   assign hit_commit       = word == WORD_COMMIT;
   assign hit_status       = word == WORD_STATUS;
   assign hit_commit_frame = word == WORD_COMMIT_FRAME;
+  assign hit_frame        = word == WORD_FRAME;
   assign hit_slot_cfg     = word[9:3] == WORD_SLOT_CFG;
   assign hit_nco_freq     = word[9:3] == WORD_NCO_FREQ;
   assign hit_gain         = word[9:1] == WORD_GAIN;
   assign hit_id           = word == WORD_ID;
 
   assign hit_staged = hit_ctrl | hit_commit_frame | hit_slot_cfg | hit_nco_freq | hit_gain;
-  assign hit_any    = hit_staged | hit_commit | hit_status | hit_id;
+  assign hit_any    = hit_staged | hit_commit | hit_status | hit_frame | hit_id;
 
   // ==========================================================================
   // Response
@@ -156,6 +162,9 @@ module rcx_regs (
   logic        pending;
   logic        go;
   logic [31:0] read_value;
+  logic [31:0] frame_read;
+  logic [15:0] frame_value;
+  logic        frame_valid;
   logic        write_error;
   logic        commit_timed;
   logic        commit_flush;
@@ -197,6 +206,10 @@ module rcx_regs (
     end
   end
 
+  // FRAME is decoded beside the other registers and ORed in at the end, so
+  // the read decode of release 1.0 stands unchanged in front of it.
+  assign frame_read = {15'd0, frame_valid, frame_value & {16{~dsp_reset}}} & {32{hit_frame}};
+
   always_comb begin
     write_error = 1'b1;
     if (hit_staged) begin
@@ -223,7 +236,7 @@ module rcx_regs (
     else begin
       ready <= 1'b1;
       if (response_load) begin
-        apb_prdata  <= apb_pwrite ? 32'd0 : read_value;
+        apb_prdata  <= apb_pwrite ? 32'd0 : read_value | frame_read;
         apb_pslverr <= apb_pwrite ? write_error : ~hit_any;
       end
     end
@@ -395,5 +408,55 @@ module rcx_regs (
 
   assign staged_commit_timed = commit_timed;
   assign staged_commit_flush = commit_flush;
+
+  // ==========================================================================
+  // Frame index
+  // ==========================================================================
+
+  // The request runs without pause and follows the inverted acknowledge, so
+  // each round loads frame_value once, while the hold register is still.
+  logic frame_acknowledge_sync;
+  logic frame_load;
+  logic frame_clock;
+
+  rcx_sync u_frame_acknowledge_sync (
+    .clock    (pclk),
+    .data_in  (frame_acknowledge),
+    .data_out (frame_acknowledge_sync)
+  );
+
+  always_ff @(posedge pclk) begin
+    if (!reset_n) begin
+      frame_request <= 1'b0;
+    end
+    else begin
+      frame_request <= ~frame_acknowledge_sync;
+    end
+  end
+
+  assign frame_load = frame_request & frame_acknowledge_sync;
+
+  rcx_clock_gate u_frame_clock_gate (
+    .clock       (pclk),
+    .enable      (frame_load | dsp_reset | ~reset_n),
+    .test_enable (scan_en),
+    .gated_clock (frame_clock)
+  );
+
+  // VALID waits for the first load after presetn. A clk_dsp reset clears
+  // the index only, because zero is then the true count.
+  always_ff @(posedge frame_clock) begin
+    if (!reset_n) begin
+      frame_value <= 16'd0;
+      frame_valid <= 1'b0;
+    end
+    else if (dsp_reset) begin
+      frame_value <= 16'd0;
+    end
+    else begin
+      frame_value <= frame_hold;
+      frame_valid <= 1'b1;
+    end
+  end
 
 endmodule

@@ -18,8 +18,11 @@ module rcx_sequencer (
   input  logic [7:0]  active_slot_enable,
   input  logic [1:0]  port_busy,
   input  logic [1:0]  port_out_valid,
+  input  logic        frame_request,
   output logic        boundary,
   output logic [15:0] frame_index,
+  output logic        frame_acknowledge,
+  output logic [15:0] frame_hold,
   output logic        write_slot,
   output logic        play,
   output logic        flush,
@@ -98,6 +101,45 @@ module rcx_sequencer (
         end
       end
     end
+  end
+
+  // ==========================================================================
+  // Frame index for the pclk side
+  // ==========================================================================
+
+  logic frame_request_sync;
+  logic frame_load;
+  logic frame_hold_clock;
+
+  rcx_sync u_frame_request_sync (
+    .clock    (clk_dsp),
+    .data_in  (frame_request),
+    .data_out (frame_request_sync)
+  );
+
+  always_ff @(posedge clk_dsp) begin
+    if (!reset_n) begin
+      frame_acknowledge <= 1'b0;
+    end
+    else begin
+      frame_acknowledge <= frame_request_sync;
+    end
+  end
+
+  assign frame_load = frame_request_sync & ~frame_acknowledge & reset_n;
+
+  // This gate alone is not forced open in reset, and nothing loads while the
+  // reset is asserted. frame_hold has no reset and must stay still while the
+  // pclk side may load it from an acknowledge that it saw before the reset.
+  rcx_clock_gate u_frame_hold_clock_gate (
+    .clock       (clk_dsp),
+    .enable      (frame_load),
+    .test_enable (scan_en),
+    .gated_clock (frame_hold_clock)
+  );
+
+  always_ff @(posedge frame_hold_clock) begin
+    frame_hold <= frame_index;
   end
 
   // ==========================================================================

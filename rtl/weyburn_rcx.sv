@@ -102,6 +102,9 @@ module weyburn_rcx (
   logic         boundary;
   logic [15:0]  frame_index;
   logic         port_load;
+  logic         frame_request;
+  logic         frame_acknowledge;
+  logic [15:0]  frame_hold;
 
   rcx_regs u_regs (
     .pclk                (pclk),
@@ -124,6 +127,9 @@ module weyburn_rcx (
     .dsp_align_lost      (band_align_lost),
     .commit_acknowledge  (commit_acknowledge),
     .commit_request      (commit_request),
+    .frame_acknowledge   (frame_acknowledge),
+    .frame_hold          (frame_hold),
+    .frame_request       (frame_request),
     .staged_arm          (staged_arm),
     .staged_port_enable  (staged_port_enable),
     .staged_slot_enable  (staged_slot_enable),
@@ -217,8 +223,11 @@ module weyburn_rcx (
     .active_slot_enable  (active_slot_enable),
     .port_busy           ({port1_busy, port0_busy}),
     .port_out_valid      ({port1_out_valid, port0_out_valid}),
+    .frame_request       (frame_request),
     .boundary            (boundary),
     .frame_index         (frame_index),
+    .frame_acknowledge   (frame_acknowledge),
+    .frame_hold          (frame_hold),
     .write_slot          (write_slot),
     .play                (play),
     .flush               (flush),

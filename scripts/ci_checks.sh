@@ -9,8 +9,14 @@ export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export TMPDIR=/tmp
 threads=${CI_THREADS:-8}
 mkdir -p build/ci
-passed=0
-failed=0
+rm -f build/ci/*.result
+
+# The function checks and the flow run side by side. Synthesis is mostly a
+# single thread, so the flow takes three of the threads and the bench,
+# whose mutant runs spread well, takes the rest.
+flow_threads=3
+bench_threads=$((threads - flow_threads))
+[ "$bench_threads" -ge 1 ] || bench_threads=1
 
 step() {
   local name=$1
@@ -18,62 +24,66 @@ step() {
   local log=build/ci/$name.log
   local start=$SECONDS
   if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
+    echo "PASS  $name ($((SECONDS - start)) s)" >build/ci/$name.result
   else
-    failed=$((failed + 1))
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 30 "$log" | sed 's/^/      /'
+    {
+      echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+      tail -n 30 "$log" | sed 's/^/      /'
+    } >build/ci/$name.result
   fi
+  cat build/ci/$name.result
 }
 
 # ----------------------------------------------------------------------------
-# Sources, model and generated files
+# Sources, model, bench, coverage and mutants
 # ----------------------------------------------------------------------------
-step lock          signoff lock
-step model         python3 model/test_model.py
-step tables        bash -c 'python3 model/gen_tables.py build/ci/rcx_tables_pkg.sv && diff -u rtl/rcx_tables_pkg.sv build/ci/rcx_tables_pkg.sv'
+function_checks() {
+  step lock          signoff lock
+  step model         python3 model/test_model.py
+  step tables        bash -c 'python3 model/gen_tables.py build/ci/rcx_tables_pkg.sv && diff -u rtl/rcx_tables_pkg.sv build/ci/rcx_tables_pkg.sv'
+  step bench_top     signoff run signoff/weyburn_rcx.toml --only lock,design,bench,coverage,mutants -j "$bench_threads" --out build/ci/signoff_top
+  step bench_port    signoff run signoff/rcx_port.toml --only lock,design,bench,coverage -j "$bench_threads" --out build/ci/signoff_port
+  step fourstate     bash scripts/fourstate.sh --elaborated
+  step fourstate_selftest bash scripts/fourstate.sh --selftest
+}
 
 # ----------------------------------------------------------------------------
-# Function: bench, coverage and mutants, then the partition where it stands
+# Partition through global placement, then the top on its views
 # ----------------------------------------------------------------------------
-step bench_top     signoff run signoff/weyburn_rcx.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/signoff_top
-step bench_port    signoff run signoff/rcx_port.toml --only lock,design,bench,coverage -j "$threads" --out build/ci/signoff_port
-step eco_src      make eco_src
-step bench_eco1    signoff run signoff/weyburn_rcx_eco1.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/signoff_eco1
-step fourstate     bash scripts/fourstate.sh --elaborated
-step fourstate_selftest bash scripts/fourstate.sh --selftest
+flow_checks() {
+  step port_gpl      make rcx_port_gpl RCX_PORT_THREADS="$flow_threads"
+  step port_checks   make rcx_port_gplcheck RCX_PORT_THREADS="$flow_threads"
+  step port_early    make rcx_port_early RCX_PORT_THREADS="$flow_threads"
+  step port_floorplan make rcx_port_check RCX_PORT_THREADS="$flow_threads"
 
-# ----------------------------------------------------------------------------
-# Partition through global placement
-# ----------------------------------------------------------------------------
-step port_gpl      make rcx_port_gpl RCX_PORT_THREADS="$threads"
-step port_checks   make rcx_port_gplcheck RCX_PORT_THREADS="$threads"
-step port_early    make rcx_port_early RCX_PORT_THREADS="$threads"
-step port_floorplan make rcx_port_check RCX_PORT_THREADS="$threads"
+  step top_synth     make weyburn_rcx_synth TOP_THREADS="$flow_threads"
+  step top_gpl       make weyburn_rcx_gpl TOP_THREADS="$flow_threads"
+  step top_checks    make weyburn_rcx_gplcheck TOP_THREADS="$flow_threads"
+  step top_check     make weyburn_rcx_check TOP_THREADS="$flow_threads"
+  step check_selftest make floorplan_check_selftest TOP_THREADS="$flow_threads"
+  step top_early     make weyburn_rcx_early TOP_THREADS="$flow_threads"
 
-# ----------------------------------------------------------------------------
-# Top level through global placement on the placed partition's views
-# ----------------------------------------------------------------------------
-step top_synth     make weyburn_rcx_synth TOP_THREADS="$threads"
-step top_gpl       make weyburn_rcx_gpl TOP_THREADS="$threads"
-step top_checks    make weyburn_rcx_gplcheck TOP_THREADS="$threads"
-step top_check     make weyburn_rcx_check TOP_THREADS="$threads"
-step check_selftest make floorplan_check_selftest TOP_THREADS="$threads"
-step top_early     make weyburn_rcx_early TOP_THREADS="$threads"
+  # gated flops and Vt share on the synthesized netlists
+  step targets       openroad -no_init -exit -threads 2 scripts/check_targets.tcl
+  step targets_selftest bash -c '
+    TOP_DB=build/weyburn_rcx/results/asap7/weyburn_rcx/base/1_synth.odb FAULT_ODB=build/ci/targets_bad_top.odb \
+      openroad -no_init -exit tests/cases/targets_bad_top.tcl || exit 1
+    if TOP_DB=build/ci/targets_bad_top.odb openroad -no_init -exit -threads 2 scripts/check_targets.tcl >build/ci/targets_bad.txt 2>&1; then
+      echo "the ungated partition and SLVT inverters were not caught"
+      exit 1
+    fi
+    grep -E "FAIL +(port_clock_gates|flops_gated)" build/ci/targets_bad.txt'
+}
 
-# ----------------------------------------------------------------------------
-# Gated flops and Vt share on the synthesized netlists
-# ----------------------------------------------------------------------------
-step targets       openroad -no_init -exit -threads 2 scripts/check_targets.tcl
-step targets_selftest bash -c '
-  TOP_DB=build/weyburn_rcx/results/asap7/weyburn_rcx/base/1_synth.odb FAULT_ODB=build/ci/targets_bad_top.odb \
-    openroad -no_init -exit tests/cases/targets_bad_top.tcl || exit 1
-  if TOP_DB=build/ci/targets_bad_top.odb openroad -no_init -exit -threads 2 scripts/check_targets.tcl >build/ci/targets_bad.txt 2>&1; then
-    echo "the ungated partition and SLVT inverters were not caught"
-    exit 1
-  fi
-  grep -E "FAIL +(port_clock_gates|flops_gated)" build/ci/targets_bad.txt'
+start=$SECONDS
+function_checks &
+function_pid=$!
+flow_checks &
+flow_pid=$!
+wait "$function_pid" "$flow_pid"
 
+passed=$(cat build/ci/*.result | grep -c '^PASS')
+failed=$(cat build/ci/*.result | grep -c '^FAIL')
+echo "wall time $((SECONDS - start)) s"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 19 ]

@@ -66,10 +66,6 @@ if [ $measure -eq 1 ]; then
   ln -s "$PWD/build/weyburn_rcx" "$tree/build/weyburn_rcx"
   ln -s "$PWD/build/rcx_port" "$tree/build/rcx_port"
   ln -s "$out/ratio" "$tree/build/power_ratio"
-  # A patched bench named by DESIGN_JSON lies in build/eco1.
-  if [ -d build/eco1 ]; then
-    ln -s "$PWD/build/eco1" "$tree/build/eco1"
-  fi
 
   # The tree's build folder holds nothing else, so other results and
   # constraints are passed by their full paths.

@@ -198,7 +198,8 @@ scheme = "synchroniser"
 from   = ["u_band_fifo_*.align_lost", "u_band_fifo_*.underflow", "u_sequencer.running",
           "u_sequencer.flush_refused", "u_config_sync.active_arm",
           "u_config_sync.commit_acknowledge", "u_regs.commit_request",
-          "u_dsp_reset_sync.u_sync_stage2"]
+          "u_dsp_reset_sync.u_sync_stage2", "u_regs.frame_request",
+          "u_sequencer.frame_acknowledge"]
 reason = "single status and handshake bits, each into a two-stage synchronizer"
 
 # Both resets assert asynchronously and release through their synchronizers.
@@ -225,6 +226,15 @@ from   = ["u_regs.g_slot[*].freq", "u_regs.g_slot[*].channel", "u_regs.g_slot[*]
           "u_regs.g_port[*].gain", "u_regs.staged_*"]
 to     = ["u_config_sync.shadow_*"]
 reason = "staged configuration held stable while commit_request is up, captured on the synchronized request"
+
+# The frame index hold register is still from the frame acknowledge until the
+# pclk copy loads it through a clock gate opened by the synchronized
+# acknowledge.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sequencer.frame_hold"]
+to     = ["u_regs.frame_value"]
+reason = "frame index held stable while frame_acknowledge is up, loaded on the synchronized acknowledge"
 
 # ----------------------------------------------------------------------------
 # Coverage

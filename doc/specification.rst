@@ -646,3 +646,114 @@ adds the register FRAME (section 10.2) and the revision 0x02 in ID. It
 changes the top level only, as a patch on a copy of the frozen sources and a
 scripted change of the routed top (Weyburn-RCX ECO 1 notes). The sections
 above describe release 1.1, and each says what release 1.0 lacks.
+
+16. Area of release 2.0
+=======================
+
+Release 2.0 is a new base-layer revision with the function of release 1.1.
+Its standard-cell area entering placement is at most 9,400 um2, 15% below
+release 1.0's 11,052 um2. That area counts both levels as they enter
+placement, synthesized, with the scan flops swapped in and the spare cells
+placed, before taps, fillers and any buffer of placement, the tree or
+repair, with the partition counted twice and the SRAMs left out.
+
+16.1 Measured area
+------------------
+
+The release 1.1 sources were synthesized with the settings of release 1.0
+(adder map off, drive strengths below x1 barred, all three Vt). The cell
+area of each module by kind of cell is listed below in um2 before the scan
+swap, with the partition counted once. Kinds are taken from the cell names
+by ``scripts/area_by_module.py``.
+
+================  ======  =======  ======  =========  ======  =======  =====
+Module            Cells   Area     Flops   Adder      And-or  Buffers  Other
+                                           cells              and inv.
+================  ======  =======  ======  =========  ======  =======  =====
+rcx_ifft16        9,174   1,246.6  329.5   448.9      223.9   89.0     155.2
+rcx_polyphase     8,424   1,219.1  442.9   436.2      165.6   97.4     77.0
+rcx_slot_mixer x4 8,268   1,047.1  275.3   217.2      288.0   80.0     186.5
+rcx_port_gain     3,248   449.1    99.4    200.5      76.3    26.5     46.4
+rcx_chan_input    932     127.8    43.2    34.3       18.3    5.3      26.7
+rcx_port (own)    423     62.9     35.9    0.0        9.7     4.6      12.7
+rcx_port total    30,469  4,152.8  1,226.2 1,337.1    781.8   302.8    504.5
+Top level         12,727  1,896.5  1,092.3 21.0       276.2   191.1    315.9
+================  ======  =======  ======  =========  ======  =======  =====
+
+Adder cells are XOR, XNOR and majority gates, which the carry-save trees of
+the multipliers and the final adds use. The and-or cells select partial
+products and multiplex. The scan swap adds 0.073 um2 to each scanned flop,
+307 um2 in the partition and about 270 um2 at the top.
+
+Flops are a third of the partition and more than half of the top. The
+largest groups are the filter history (1,088 flops), the inverse FFT delay
+lines (602 flops), the slot mixers (236 flops each) and, at the top, the
+band FIFO read buffers (183 flops each) and five copies of each slot
+frequency (staged, shadow, active, the partition edge register and the
+mixer's own).
+
+16.2 Measures
+-------------
+
+The measures below are applied. Each keeps the function, the throughput,
+the rounding, the 16 channels, TAPS = 3 and every port cycle of release
+1.1, so the locked bench cases apply unchanged.
+
+=====  ==========================================================  ============
+Id     Measure                                                     Saving
+=====  ==========================================================  ============
+A1     Synthesis may use the drive strengths below x1 (xp33, xp5,  partition
+       xp67). They are a third smaller than the x1 and x2 cells    -709 um2,
+       that ABC took before, and faster where the load is small.   top -190 um2
+       SLVT is left out of synthesis and used only by repair and
+       the clock trees, because ABC with all three Vt chose SLVT
+       for 48% of the cells.
+A2     Each slot mixer reads its frequency from the partition pin  -128 flops
+       instead of keeping its own copy. The pin is loaded at the   per
+       edge that raises the frame strobe and holds for the frame,  partition
+       and the mixer reads it only in the three cycles before
+       ``advance``.
+A3     The upper half of the next phase is added in the cycle of   -64 flops
+       ``advance`` from the registered lower half and its carry,   per
+       so only the lower half keeps a register. The sum needs a    partition
+       16-bit add after the frequency pin.
+A4     The port gain digits are Booth-encoded from the gain        -27 flops
+       register itself, which is loaded one cycle later than       per
+       before, instead of a second register of 27 digit bits.      partition
+A5     Plain shift registers keep their plain flops in scan: each  about -110
+       flop whose D pin is driven by the QN pin of one other flop  um2 per
+       of the same clock is stitched behind it as it stands, and   partition
+       only the first flop of such a run gets a scan flop. This
+       covers the filter history (1,054 flops) and the inverse
+       FFT delay lines (450 flops). Shift mode shifts them as it
+       does in function.
+=====  ==========================================================  ============
+
+The following were considered and not applied. A shared sine table for the
+four slots of a port saves at most 24 um2 a table but needs a staggered slot
+schedule. Dropping the shadow set changes what the active set captures when
+presetn falls in the two cycles before a commit applies. The platform's
+full-adder map gave 3,478 um2 against 3,451 um2 for A1 alone, because each
+adder cell needs two inverters. A three-multiplier complex product saves no
+rows once the products stay in carry-save form. TAPS below 3 is excluded.
+
+16.3 Area budget and outline
+----------------------------
+
+The budget is listed below in um2, after the scan swap, with the spare
+cells at about 1% of each level.
+
+=======================  =========  ===========  =========================
+Item                     Release    Release 2.0  Note
+                         1.0        plan
+=======================  =========  ===========  =========================
+rcx_port (each)          4,460      3,560        A1 to A5
+Top level                2,132      1,976        A1
+Spare cells              0          95           1% of each level
+Both levels              11,052     9,190        partition counted twice
+Eight SRAMs              5,618      5,618
+=======================  =========  ===========  =========================
+
+The die is again a 2:1 rectangle with a 1.08 um core margin, at 54%
+starting utilization of these cells and the SRAMs. Its figures follow once
+the synthesized area is measured, in section 12.

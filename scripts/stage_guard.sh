@@ -3,8 +3,8 @@
 # stage_guard.sh  Clears flow results whose inputs changed
 # ============================================================================
 # ORFS rebuilds by file dates, and a checkout laid anew keeps no dates, so the
-# inputs of each level are hashed by content. A change in the RTL or the SDC
-# clears the level from synthesis on; a change in any other flow file clears
+# inputs of each level are hashed by content. A change in the RTL, the SDC or
+# the level's settings clears the level from synthesis on; a change in any other flow file clears
 # it from the floorplan on. Further files named after the variant, such as a
 # partition's views, count as flow inputs.
 set -eu
@@ -26,7 +26,7 @@ hash_of() {
   cat "$@" | md5sum | cut -d' ' -f1
 }
 
-synth_inputs=$(ls rtl/*.sv constraints/$level.*.sdc flow/$level/config.mk)
+synth_inputs=$(ls rtl/*.sv constraints/$level.*.sdc flow/$level/config.mk flow/$level/$level.mk)
 flow_inputs="$(ls flow/$level/* flow/common/* scripts/check_floorplan.tcl) $extra_inputs"
 
 synth_hash=$(hash_of $synth_inputs)

@@ -11,7 +11,12 @@ $(if $(FLOW_HOME),,$(error FLOW_HOME must name the OpenROAD-flow-scripts flow fo
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
 # line. DFFHQx4 has no scan twin, so flops map to DFFHQN for the later swap.
-RCX_PORT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# The drive strengths below x1 stay allowed, because they are a third
+# smaller and ABC picks them only where the load is light. Synthesis also
+# leaves SLVT out, since with all three Vt ABC took SLVT for 48% of the
+# cells. Repair and the tree still use it.
+RCX_PORT_DONT_USE       = SDF* ICG* DFFHQx4_ASAP7*
+RCX_PORT_SYNTH_DONT_USE = $(RCX_PORT_DONT_USE) *_ASAP7_75t_SL
 
 RCX_PORT_MAKE = $(MAKE) -C $(RCX_ROOT) -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(RCX_ROOT)/flow/rcx_port/config.mk \
@@ -35,19 +40,16 @@ RCX_PORT_PLACED = $$(ls -t $(RCX_PORT_RESULTS)/3_place.odb $(RCX_PORT_RESULTS)/3
 # ----------------------------------------------------------------------------
 rcx_port_synth:
 	bash $(RCX_ROOT)/scripts/stage_guard.sh rcx_port $(RCX_PORT_WORK) $(RCX_PORT_VARIANT)
-	$(RCX_PORT_MAKE) synth
+	$(RCX_PORT_MAKE) DONT_USE_CELLS='$(RCX_PORT_SYNTH_DONT_USE)' synth
 
-rcx_port_floorplan:
-	bash $(RCX_ROOT)/scripts/stage_guard.sh rcx_port $(RCX_PORT_WORK) $(RCX_PORT_VARIANT)
+rcx_port_floorplan: rcx_port_synth
 	$(RCX_PORT_MAKE) floorplan
 
 # CI runs rcx_port_gplcheck after this, as the full flow below does.
-rcx_port_gpl:
-	bash $(RCX_ROOT)/scripts/stage_guard.sh rcx_port $(RCX_PORT_WORK) $(RCX_PORT_VARIANT)
+rcx_port_gpl: rcx_port_synth
 	$(RCX_PORT_MAKE) 3_3_place_gp
 
-rcx_port_place:
-	bash $(RCX_ROOT)/scripts/stage_guard.sh rcx_port $(RCX_PORT_WORK) $(RCX_PORT_VARIANT)
+rcx_port_place: rcx_port_synth
 	$(RCX_PORT_MAKE) 3_3_place_gp
 	$(rcx_port_placed_checks)
 	$(RCX_PORT_MAKE) place

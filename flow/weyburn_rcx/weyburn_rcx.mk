@@ -11,7 +11,9 @@ $(if $(FLOW_HOME),,$(error FLOW_HOME must name the OpenROAD-flow-scripts flow fo
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
 # line. DFFHQx4 has no scan twin, so flops map to DFFHQN for the later swap.
-TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# Drive strengths and Vt in synthesis as in the partition (rcx_port.mk).
+TOP_DONT_USE       = SDF* ICG* DFFHQx4_ASAP7*
+TOP_SYNTH_DONT_USE = $(TOP_DONT_USE) *_ASAP7_75t_SL
 
 TOP_MAKE = $(MAKE) -C $(RCX_ROOT) -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(RCX_ROOT)/flow/weyburn_rcx/config.mk \
@@ -42,19 +44,16 @@ PORT_VIEWS        = $(RCX_PORT_RESULTS)/rcx_port.lef $(RCX_PORT_RESULTS)/rcx_por
 # ----------------------------------------------------------------------------
 weyburn_rcx_synth: $(PORT_VIEWS)
 	bash $(RCX_ROOT)/scripts/stage_guard.sh weyburn_rcx $(TOP_WORK) $(TOP_VARIANT) $(PORT_VIEWS)
-	$(TOP_MAKE) synth
+	$(TOP_MAKE) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' synth
 
-weyburn_rcx_floorplan: $(PORT_VIEWS)
-	bash $(RCX_ROOT)/scripts/stage_guard.sh weyburn_rcx $(TOP_WORK) $(TOP_VARIANT) $(PORT_VIEWS)
+weyburn_rcx_floorplan: weyburn_rcx_synth
 	$(TOP_MAKE) floorplan
 
 # Through global placement, where the top chains are stitched
-weyburn_rcx_gpl: $(PORT_VIEWS)
-	bash $(RCX_ROOT)/scripts/stage_guard.sh weyburn_rcx $(TOP_WORK) $(TOP_VARIANT) $(PORT_VIEWS)
+weyburn_rcx_gpl: weyburn_rcx_synth
 	$(TOP_MAKE) 3_3_place_gp
 
-weyburn_rcx_place: $(PORT_VIEWS)
-	bash $(RCX_ROOT)/scripts/stage_guard.sh weyburn_rcx $(TOP_WORK) $(TOP_VARIANT) $(PORT_VIEWS)
+weyburn_rcx_place: weyburn_rcx_synth
 	$(TOP_MAKE) 3_3_place_gp
 	$(weyburn_rcx_placed_checks)
 	$(TOP_MAKE) place

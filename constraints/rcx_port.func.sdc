@@ -43,9 +43,16 @@ set outside [at_mean_arrival clk_dsp]
 # this partition's mean arrival. Its clock-to-output, buffer and wire stay
 # under 200 ps at SS, so half the period goes outside and half to the first
 # stage inside. The -min of 0 covers a launch with no delay at all.
-set slot_inputs [get_ports {frame_strobe frame_valid frame_restart slot_enable* slot_restart* slot_sample* slot_channel* slot_freq* gain*}]
+set slot_inputs [get_ports {frame_strobe frame_valid frame_restart slot_enable* slot_restart* slot_sample* slot_channel* gain*}]
 set_input_delay {*}$outside -max 470 $slot_inputs
 set_input_delay {*}$outside -min 0   $slot_inputs
+
+# The mixers add the frequency straight into the phase, so those pins get
+# 250 ps outside, which the edge registers beside them meet, and the 16-bit
+# adds inside get the rest.
+set frequency_inputs [get_ports slot_freq*]
+set_input_delay {*}$outside -max 250 $frequency_inputs
+set_input_delay {*}$outside -min 0   $frequency_inputs
 
 # ----------------------------------------------------------------------------
 # Reset

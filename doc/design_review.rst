@@ -14,7 +14,9 @@ changed floorplan and clock plan (the 54% outline, SLVT trees, the DAC
 branch, the chain order after the tree and the 15 ps hold margin) added R18
 to R20. ECO 1, which adds the register FRAME after release 1.0, was reviewed
 the same way from the requirements, the specification change and the ECO
-plan before its RTL patch, which added E1 to E10 (section 3). Each finding below
+plan before its RTL patch, which added E1 to E10 (section 3). The area plan of
+release 2.0 was reviewed the same way from the requirements and the
+specification, which added B1 to B5 (section 4). Each finding below
 gives its failing case, its severity, the fix that the specification now
 carries, and the bench run or flow run that covers it. Bench runs are named
 by their plusargs (``test=NAME``).
@@ -195,3 +197,53 @@ E9     FRAME reads 0 in every read whose setup cycle sees DSP_RESET (V10,
 E10    A read 9 pclk cycles after RUNNING = 1 shows the restarted count (V10,
        r3_restart).
 =====  =========================================================================
+
+4. Findings on the area plan of release 2.0
+===========================================
+
+The area plan of release 2.0 (Datasheet, section 16) was reviewed before its
+RTL change. The cycle behaviour of A2 to A4 and the outline hold, and so do
+the start latency, the equal port latency, the saturated output and the
+rounding. The timing and mapping figures in B1 and B2 come from small trial
+maps with yosys and ABC on the kit's SS libraries, not from a run of the
+flow. Each fix is the change that the plan is to carry. The findings and
+their cover are listed below.
+
+=====  =====================================================  ========  =====================================================  ==========================
+Id     Failing case                                           Severity  Fix                                                    Covered by
+=====  =====================================================  ========  =====================================================  ==========================
+B1     A2 and A3 put a 16-bit add with carry between          high      ``slot_freq`` gets a port budget of its own in         signoff setup and port
+       ``slot_freq`` and the phase registers. The pin                   rcx_port, arriving by 0.25 ns, which the top's edge    budgets of rcx_port at SS,
+       arrives at 470 ps, which leaves 443 ps at SS for the             registers beside the pins meet, and the mixers are     CI's early run on the
+       wire from the west pins, the add and setup, before               synthesized against that arrival. The phase adds       synthesized partition
+       the 5% derate. Trial maps of the add in LVT, with an             then have about 660 ps.
+       ideal clock and no wire, arrive 36 ps late (stock
+       ABC script), 224 ps late (mapped for the full
+       period, still 103 ps late with every gate SLVT) and
+       5.5 ps early (mapped for 350 ps).
+B2     DFFHQNx1 has only QN, so a stock map of a delay        medium    The rule reads the mapped netlist. A stage is a        own scan flush script on
+       line puts an inverter between each QN and the next               flop whose D is the QN of one flop of the same         all nine chains, CI scan
+       D (yosys and ABC give one INVx1 per stage of a                   clock, directly or through one inverter, and no        check of the chains
+       four-stage line). A5 as written then finds none of               other flop loads that net. The flush and the test
+       its 1,504 flops. Through the inverter a stage does               patterns take each stage's inversion from the
+       not invert, so a 32-flop history run inverts once,               netlist, and the saving is counted on the
+       not 32 times, and the rule that a chain of odd                   synthesized partition.
+       length returns its input inverted gives the flush
+       the wrong polarity.
+B3     At the top, stage 2 of each ``rcx_sync`` and of each   low       A5 applies in rcx_port only, where its saving is       scan flush and CI scan
+       reset synchronizer takes its D from stage 1 on the               counted, and never to a flop whose driver stays off    check at the top, signoff
+       same clock. The rule makes stage 1 the scanned head              the chains.                                            crossings
+       of a run, while the Datasheet, section 13, and E7
+       keep those stages off the chains.
+B4     A2 to A4 take 219 flops from each partition, so        low       Section 13 names the measure and section 16 gives      CI scan check, scan flush
+       chains 0 to 5 fall to 1,328 and 1,329 flops while                the chain lengths of release 2.0. The longest chain    (chain lengths)
+       chains 6 and 7 keep 1,639 and 1,623. The longest                 sets the shift time and A2 to A4 do not lengthen
+       chain is then 23.4% above the shortest (17.0% in                 it, so the spread is taken below the longest chain,
+       release 1.1), against the 20% of the Datasheet,                  and the CI scan check computes the same.
+       section 13. Only measured below the longest is it
+       within (19.0%).
+B5     15% below 11,052 um2 is 9,394 um2, so an area of       low       The limit is 9,394 um2, which the plan's 9,190 meets   area entering placement
+       9,395 to 9,400 um2 meets the stated limit and misses             by 204 um2. The saving of A1 is taken from one         in the first synthesis and
+       15%. A1 alone is given as 3,451 um2, while 4,152.8               synthesis run.                                         placement of release 2.0
+       less 709 is 3,443.8 um2.                                                                                                (runs/)
+=====  =====================================================  ========  =====================================================  ==========================

@@ -612,7 +612,8 @@ u_port1, chains 6 and 7 are the top's clk_dsp chains and chain 8 the pclk
 chain. The chains are stitched by location after global placement and
 reordered after the tree, leaf buffer by leaf buffer, so that most hops join
 two flops of one leaf and need no hold buffer. The clk_dsp chains are
-balanced within 20%. Leaves beyond the partitions' west edge join a chain
+balanced so that the shortest is at most 20% below the longest, which sets
+the shift time. Leaves beyond the partitions' west edge join a chain
 in its middle, so no chain end runs past a partition. The top chains' tail
 buffers stay beside their scan_out pins, so each output is driven from its
 pin, and each partition output whose top net reaches more than 10 um gets a
@@ -651,7 +652,7 @@ above describe release 1.1, and each says what release 1.0 lacks.
 =======================
 
 Release 2.0 is a new base-layer revision with the function of release 1.1.
-Its standard-cell area entering placement is at most 9,400 um2, 15% below
+Its standard-cell area entering placement is at most 9,394 um2, 15% below
 release 1.0's 11,052 um2. That area counts both levels as they enter
 placement, synthesized, with the scan flops swapped in and the spare cells
 placed, before taps, fillers and any buffer of placement, the tree or
@@ -703,7 +704,7 @@ the rounding, the 16 channels, TAPS = 3 and every port cycle of release
 Id     Measure                                                     Saving
 =====  ==========================================================  ============
 A1     Synthesis may use the drive strengths below x1 (xp33, xp5,  partition
-       xp67). They are a third smaller than the x1 and x2 cells    -709 um2,
+       xp67). They are a third smaller than the x1 and x2 cells    -710 um2,
        that ABC took before, and faster where the load is small.   top -190 um2
        SLVT is left out of synthesis and used only by repair and
        the clock trees, because ABC with all three Vt chose SLVT
@@ -712,30 +713,37 @@ A2     Each slot mixer reads its frequency from the partition pin  -128 flops
        instead of keeping its own copy. The pin is loaded at the   per
        edge that raises the frame strobe and holds for the frame,  partition
        and the mixer reads it only in the three cycles before
-       ``advance``.
+       ``advance``. The pins get a budget of their own, arriving
+       250 ps into the cycle, which the top's edge registers
+       beside them meet, so the adds behind them have about
+       660 ps.
 A3     The upper half of the next phase is added in the cycle of   -64 flops
        ``advance`` from the registered lower half and its carry,   per
        so only the lower half keeps a register. The sum needs a    partition
        16-bit add after the frequency pin.
-A4     The port gain digits are Booth-encoded from the gain        -27 flops
-       register itself, which is loaded one cycle later than       per
-       before, instead of a second register of 27 digit bits.      partition
-A5     Plain shift registers keep their plain flops in scan: each  about -110
-       flop whose D pin is driven by the QN pin of one other flop  um2 per
-       of the same clock is stitched behind it as it stands, and   partition
-       only the first flop of such a run gets a scan flop. This
-       covers the filter history (1,054 flops) and the inverse
-       FFT delay lines (450 flops). Shift mode shifts them as it
-       does in function.
+A5     Plain shift registers keep their plain flops in scan. In    about -110
+       the mapped netlist, a flop whose D net is driven by the QN  um2 per
+       of one flop of the same clock net, directly or through one  partition
+       inverter, and which no other flop of that net follows, is
+       stitched behind it as it stands. Only the first flop of
+       such a run is a scan flop. This covers the filter history
+       (1,054 flops) and the inverse FFT delay lines (450 flops).
+       Shift mode shifts them as it does in function, and each
+       stage's inversion is taken from the netlist. Synchronizer
+       stages stay off the chains as before.
 =====  ==========================================================  ============
 
 The following were considered and not applied. A shared sine table for the
 four slots of a port saves at most 24 um2 a table but needs a staggered slot
 schedule. Dropping the shadow set changes what the active set captures when
 presetn falls in the two cycles before a commit applies. The platform's
-full-adder map gave 3,478 um2 against 3,451 um2 for A1 alone, because each
-adder cell needs two inverters. A three-multiplier complex product saves no
-rows once the products stay in carry-save form. TAPS below 3 is excluded.
+full-adder map gave 3,478 um2 against 3,451 um2 for the small drive
+strengths alone, because each adder cell needs two inverters. A three-multiplier complex product saves no
+rows once the products stay in carry-save form. Measure A4 of the reviewed
+plan, which Booth-encoded the port gain in front of the rows instead of
+registering its 27 digit bits, was withdrawn after its first synthesis. It
+saved 7 um2 of flops but added 43 um2 of selection logic and buffers,
+because ABC folds the encoder into every row. TAPS below 3 is excluded.
 
 16.3 Area budget and outline
 ----------------------------
@@ -747,10 +755,11 @@ cells at about 1% of each level.
 Item                     Release    Release 2.0  Note
                          1.0        plan
 =======================  =========  ===========  =========================
-rcx_port (each)          4,460      3,560        A1 to A5
+rcx_port (each)          4,460      3,570        A1, A2, A3, A5
 Top level                2,132      1,976        A1
 Spare cells              0          95           1% of each level
-Both levels              11,052     9,190        partition counted twice
+Both levels              11,052     9,210        partition counted twice,
+                                                 limit 9,394
 Eight SRAMs              5,618      5,618
 =======================  =========  ===========  =========================
 

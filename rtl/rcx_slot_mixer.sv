@@ -45,10 +45,8 @@ module rcx_slot_mixer
   // ==========================================================================
 
   // advance is three cycles after the frame strobe
-  logic [31:0] freq;
   logic [31:0] phase;
   logic [16:0] phase_low;
-  logic [15:0] phase_high;
   logic [9:0]  index;
 
   always_ff @(posedge slot_clock) begin
@@ -59,17 +57,13 @@ module rcx_slot_mixer
     end
   end
 
+  // The frequency pin is loaded at the edge that raises the frame strobe
+  // and holds for the whole frame, so it is read here without a copy. The
+  // lower half of the next phase is registered a cycle ahead of advance,
+  // and the upper half is added in the advance cycle with its carry, so no
+  // 32-bit carry chain sits in front of the phase register.
   always_ff @(posedge slot_clock) begin
-    if (frame_strobe) begin
-      freq <= slot_freq;
-    end
-  end
-
-  // The next phase is added in two halves on the two cycles before
-  // advance, so no 32-bit carry chain sits in front of the phase register.
-  always_ff @(posedge slot_clock) begin
-    phase_low  <= 17'(phase[15:0]) + 17'(freq[15:0]);
-    phase_high <= phase[31:16] + freq[31:16] + 16'(phase_low[16]);
+    phase_low <= 17'(phase[15:0]) + 17'(slot_freq[15:0]);
   end
 
   always_ff @(posedge slot_clock) begin
@@ -78,7 +72,7 @@ module rcx_slot_mixer
     end else if (frame_strobe && frame_valid && slot_enable && slot_restart) begin
       phase <= '0;
     end else if (advance && active) begin
-      phase <= {phase_high, phase_low[15:0]};
+      phase <= {phase[31:16] + slot_freq[31:16] + 16'(phase_low[16]), phase_low[15:0]};
     end
   end
 

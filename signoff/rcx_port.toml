@@ -28,7 +28,13 @@ sdc  = ["constraints/rcx_port.shift.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 # Every input comes from a top register at the west edge and every output is
-# registered, so each side of the boundary gets half the period.
+# registered, so each side of the boundary gets half the period. The slot
+# frequencies feed the phase adds directly, so they get 250 ps outside.
+[[timing.port]]
+name     = "slot_freq*"
+modes    = ["func"]
+input_ns = [0.0, 0.25]
+
 [[timing.port]]
 name      = "*"
 modes     = ["func"]

@@ -65,8 +65,9 @@ def main():
 
     # Partition, with frames as the top drives them. A frame after an invalid
     # one restarts, and a slot restarts whenever it turns on.
-    mine = golden.Port(4)
-    theirs = rcx_model.Port(4)
+    compare("TAPS", golden.TAPS, rcx_model.TAPS, failures)
+    mine = golden.Port(golden.TAPS)
+    theirs = rcx_model.Port(golden.TAPS)
     restart_next = True
     enabled_before = [0, 0, 0, 0]
     for index in range(300):

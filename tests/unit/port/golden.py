@@ -13,6 +13,8 @@ import gen_tables  # noqa: E402
 # Tables
 # ----------------------------------------------------------------------------
 
+TAPS = 3
+
 SINE_QUARTER = [round(2047 * math.sin(2 * math.pi * (r + 0.5) / 1024)) for r in range(256)]
 TWIDDLE_COS = [round(4096 * math.cos(2 * math.pi * m / 16)) for m in range(10)]
 TWIDDLE_SIN = [round(4096 * math.sin(2 * math.pi * m / 16)) for m in range(10)]
@@ -175,7 +177,7 @@ def port_gain(p, gain):
 class Port:
     """Frame-level model of rcx_port."""
 
-    def __init__(self, taps=4):
+    def __init__(self, taps=TAPS):
         self.taps = taps
         self.phase = [0, 0, 0, 0]
         self.history = [[(0, 0)] * 16 for _ in range(taps)]

@@ -87,32 +87,32 @@ def main():
     crosscheck = subprocess.run([sys.executable, str(HERE / "crosscheck.py")], capture_output=True, text=True)
     summary = crosscheck.stdout.strip().splitlines()[-1] if crosscheck.stdout.strip() else crosscheck.stderr[-300:]
     if crosscheck.returncode == 0:
-        print(f"{'model crosscheck':28s} PASS  {summary}")
+        print(f"{'model crosscheck':36s} PASS  {summary}")
     else:
-        print(f"{'model crosscheck':28s} FAIL  {summary}")
+        print(f"{'model crosscheck':36s} FAIL  {summary}")
         failures += 1
 
     if lint():
-        print("lint            PASS")
+        print(f"{'lint':36s} PASS")
     else:
-        print("lint            FAIL")
+        print(f"{'lint':36s} FAIL")
         failures += 1
 
     for bench, vector_file, options, expected in BENCHES:
         label = f"{bench} {' '.join(options)}".strip()
         binary = build(bench, options)
         if binary is None:
-            print(f"{label:28s} FAIL (build)")
+            print(f"{label:36s} FAIL (build)")
             failures += 1
             continue
         passed, summary = run(binary, vectors / vector_file)
-        print(f"{label:28s} {'PASS' if passed else 'FAIL'}  {summary}")
+        print(f"{label:36s} {'PASS' if passed else 'FAIL'}  {summary}")
         failures += not passed
         if arguments.self_test:
             bad = vectors / f"bad_{vector_file}"
             corrupt(vectors / vector_file, bad, expected, arguments.seed)
             caught, summary = run(binary, bad)
-            print(f"{label + ' (bad vector)':28s} {'PASS' if not caught else 'FAIL'}  {summary}")
+            print(f"{label + ' (bad vector)':36s} {'PASS' if not caught else 'FAIL'}  {summary}")
             failures += caught
 
     print("ALL PASS" if failures == 0 else f"{failures} FAILED")

@@ -157,6 +157,9 @@ def gain_vectors(rng, path):
         gain = rng.choice([rng.randint(0, 65535), 1024, rng.randint(0, 2048)])
         scale = rng.choice([limit, 20000, 600])
         cases.append((rng.randint(-scale, scale), rng.randint(-scale, scale), gain))
+    # The gain digits are registered inside the unit, so each gain is driven
+    # a cycle ahead of its sample. The random cases change it almost every
+    # cycle, which exposes a gain taken a cycle early or late.
     cycle = 6
     for index, (p_i, p_q, gain) in enumerate(cases):
         valid = int(index % 11 != 7)
@@ -353,7 +356,7 @@ def port_vectors(rng, path, taps):
 def main():
     out = Path(sys.argv[1])
     seed = int(sys.argv[2]) if len(sys.argv) > 2 else 1
-    taps = int(sys.argv[3]) if len(sys.argv) > 3 else 4
+    taps = int(sys.argv[3]) if len(sys.argv) > 3 else golden.TAPS
     out.mkdir(parents=True, exist_ok=True)
     rng = random.Random(seed)
     golden.TIES.clear()

@@ -391,7 +391,7 @@ module tb_commit;
       @(negedge pclk);
       wait_cycles++;
     end
-    check(apb_prdata == 32'h5243_5801 && !apb_pslverr, "first access after reset");
+    check(apb_prdata == 32'h5243_5802 && !apb_pslverr, "first access after reset");
     check(wait_cycles <= 5, $sformatf("pready low for %0d cycles after reset", wait_cycles));
     @(negedge pclk);
     apb_psel    = 1'b0;
@@ -408,14 +408,14 @@ module tb_commit;
   endtask
 
   task automatic test_errors();
-    expect_read(12'h010, 32'd0, 1'b1, "unmapped");
+    expect_read(12'h014, 32'd0, 1'b1, "unmapped");
     expect_read(12'h03C, 32'd0, 1'b1, "unmapped");
     expect_read(12'h060, 32'd0, 1'b1, "unmapped");
     expect_read(12'h0C8, 32'd0, 1'b1, "unmapped");
     expect_read(12'h0F8, 32'd0, 1'b1, "unmapped");
     expect_read(12'h100, 32'd0, 1'b1, "unmapped");
     expect_read(12'hFFC, 32'd0, 1'b1, "unmapped");
-    expect_read(ADDR_ID + 12'd3, 32'h5243_5801, 1'b0, "low address bits ignored");
+    expect_read(ADDR_ID + 12'd3, 32'h5243_5802, 1'b0, "low address bits ignored");
     apb_write(ADDR_STATUS, 32'hFFFF_FFFF, 1'b1, "read-only STATUS");
     apb_write(ADDR_ID, 32'hFFFF_FFFF, 1'b1, "read-only ID");
     apb_write(12'h100, 32'hFFFF_FFFF, 1'b1, "unmapped");

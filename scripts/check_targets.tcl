@@ -89,11 +89,16 @@ proc clock_root {iterm} {
 }
 
 # Flops of a block sorted by where their clock comes from
+# Spare flops have their clock on a tie cell and are counted apart.
 proc flop_roots {block} {
-  set roots [dict create gate 0 port 0 other 0]
+  set roots [dict create gate 0 port 0 other 0 spare 0]
   set strays {}
   foreach inst [$block getInsts] {
     if {![is_flop $inst]} {
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+      dict incr roots spare
       continue
     }
     lassign [clock_root [$inst findITerm CLK]] kind name
@@ -183,9 +188,9 @@ if {$top_flops == 0 || $port_flops == 0} {
 } else {
   set share [percent $all_gated $all_flops]
   report flops_gated [expr {$share >= 90.0}] [format \
-    "%.1f%% of %d flops (top %d of %d, partitions %d of %d x %d with %d behind their own gates; at least 90)" \
+    "%.1f%% of %d flops (top %d of %d, partitions %d of %d x %d with %d behind their own gates; at least 90; spare flops not counted: top %d, partition %d x %d)" \
     $share $all_flops [dict get $top_roots gate] $top_flops $port_gated $copies $port_flops \
-    [dict get $port_roots gate]]
+    [dict get $port_roots gate] [dict get $top_roots spare] [dict get $port_roots spare] $copies]
   set strays [concat [dict get $top_roots strays] [dict get $port_roots strays]]
   if {[llength $strays] > 0} {
     puts "INFO  clocks not traced to a gate or port: [join $strays {; }]"

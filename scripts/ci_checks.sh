@@ -12,8 +12,10 @@ mkdir -p build/ci
 rm -f build/ci/*.result
 
 # The function checks and the flow run side by side. Synthesis is mostly a
-# single thread, so the flow takes three of the threads and the bench,
-# whose mutant runs spread well, takes the rest.
+# single thread, so the flow takes three of the threads and the top's bench,
+# whose mutant runs spread well, takes the rest. The partition's bench and
+# the unit benches follow the flow on its threads, since the top's bench is
+# the longest step.
 flow_threads=3
 bench_threads=$((threads - flow_threads))
 [ "$bench_threads" -ge 1 ] || bench_threads=1
@@ -42,13 +44,13 @@ function_checks() {
   step model         python3 model/test_model.py
   step tables        bash -c 'python3 model/gen_tables.py build/ci/rcx_tables_pkg.sv && diff -u rtl/rcx_tables_pkg.sv build/ci/rcx_tables_pkg.sv'
   step bench_top     signoff run signoff/weyburn_rcx.toml --only lock,design,bench,coverage,mutants -j "$bench_threads" --out build/ci/signoff_top
-  step bench_port    signoff run signoff/rcx_port.toml --only lock,design,bench,coverage -j "$bench_threads" --out build/ci/signoff_port
   step fourstate     bash scripts/fourstate.sh --elaborated
   step fourstate_selftest bash scripts/fourstate.sh --selftest
 }
 
 # ----------------------------------------------------------------------------
-# Partition through global placement, then the top on its views
+# Partition through global placement, the top on its views, then the
+# partition's bench and the unit benches
 # ----------------------------------------------------------------------------
 flow_checks() {
   step port_gpl      make rcx_port_gpl RCX_PORT_THREADS="$flow_threads"
@@ -73,6 +75,10 @@ flow_checks() {
       exit 1
     fi
     grep -E "FAIL +(port_clock_gates|flops_gated)" build/ci/targets_bad.txt'
+
+  step bench_port    signoff run signoff/rcx_port.toml --only lock,design,bench,coverage -j "$flow_threads" --out build/ci/signoff_port
+  step unit_port     python3 tests/unit/port/run.py
+  step unit_top      bash tests/unit/top/run.sh
 }
 
 start=$SECONDS
@@ -86,4 +92,4 @@ passed=$(cat build/ci/*.result | grep -c '^PASS')
 failed=$(cat build/ci/*.result | grep -c '^FAIL')
 echo "wall time $((SECONDS - start)) s"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 19 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 21 ]

@@ -93,6 +93,11 @@ export PRE_IO_PLACEMENT_TCL  = $(RCX_FLOW)/rcx_port/pins.tcl
 export PRE_GLOBAL_PLACE_TCL  = $(RCX_FLOW)/rcx_port/place.tcl
 export PRE_RESIZE_TCL        = $(RCX_FLOW)/common/resize.tcl
 export POST_GLOBAL_PLACE_TCL = $(RCX_FLOW)/common/scan_place.tcl
+# Spare clusters of 2.3 um2 (16 gates, two free flops and a tie high, their
+# inputs on a tie low), 36.6 um2 in all, about 1% of the partition. They
+# sit along the datapath and beside the gain and output registers, where a
+# metal-only fix is most likely.
+export SPARE_CLUSTERS        = u_slot_mixer:4 u_chan_input:1 u_ifft16:4 u_polyphase:3 u_port_gain:3 .:1
 export POST_DETAIL_PLACE_TCL = $(RCX_FLOW)/common/supply.tcl
 export PLACE_DENSITY         = 0.64
 

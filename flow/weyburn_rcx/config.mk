@@ -93,6 +93,9 @@ export PRE_IO_PLACEMENT_TCL  = $(RCX_FLOW)/weyburn_rcx/pins.tcl
 export PRE_GLOBAL_PLACE_TCL  = $(RCX_FLOW)/weyburn_rcx/place.tcl
 export PRE_RESIZE_TCL        = $(RCX_FLOW)/common/resize.tcl
 export POST_GLOBAL_PLACE_TCL = $(RCX_FLOW)/common/scan_place.tcl
+# Spare clusters as in the partition, 20.6 um2 in all, about 1% of the top,
+# most of them beside the register file and the sequencer.
+export SPARE_CLUSTERS        = u_regs:3 u_sequencer:2 u_config_sync:1 u_xbar:1 u_band_fifo_2:1 u_band_fifo_5:1
 export PRE_DETAIL_PLACE_TCL  = $(RCX_FLOW)/weyburn_rcx/clock_gates.tcl
 export POST_DETAIL_PLACE_TCL = $(RCX_FLOW)/common/supply.tcl
 export PLACE_DENSITY         = 0.60

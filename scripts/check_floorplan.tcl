@@ -168,6 +168,120 @@ report database 1 $placed_odb
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# A chain is followed from scan_in[n] through buffers and inverters, SI to QN
+# of each scan flop, D to QN of each plain flop that shifts behind one, and
+# scan_in[k] to scan_out[k] of a partition, until it reaches a scan_out
+# port. A flop's QN may also feed logic through repair buffers, so every
+# branch is searched, depth first, and the first branch that reaches a
+# scan_out port is the chain. Synchronizer flops are never passed.
+proc follow_chain {block start_net} {
+  set stack [list [list $start_net 0 0 {}]]
+  set seen  [dict create]
+  while {[llength $stack] > 0} {
+    lassign [lindex $stack end] net flops plain partitions
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+        return [list [$bterm getName] $flops $plain $partitions]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      set pin    [[$iterm getMTerm] getName]
+      set next   ""
+      set count  $flops
+      set shifts $plain
+      set passed $partitions
+      if {[$master getName] eq "rcx_port" && [regexp {^scan_in\[([0-9]+)\]$} $pin -> bit]} {
+        set next [[$inst findITerm "scan_out\[$bit\]"] getNet]
+        lappend passed "[$inst getName].$bit"
+      } elseif {[string match SDF* [$master getName]] && $pin eq "SI"} {
+        set next [[$inst findITerm QN] getNet]
+        incr count
+      } elseif {[string match DFF* [$master getName]] && $pin eq "D" && ![synchronizer $inst]} {
+        set next [[$inst findITerm QN] getNet]
+        incr count
+        incr shifts
+      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        set next [[$inst findITerm Y] getNet]
+      }
+      if {$next ne "" && $next ne "NULL"} {
+        lappend stack [list $next $count $shifts $passed]
+      }
+    }
+  }
+  return [list "" 0 0 {}]
+}
+
+proc synchronizer {inst} {
+  set module [$inst getModule]
+  if {$module eq "NULL"} {
+    return 0
+  }
+  return [expr {[lindex [split [$module getName] \$] 0] in {rcx_sync rcx_reset_sync}}]
+}
+
+# Every chain must reach its own scan_out, and the chains of one clock that
+# are listed as balanced must lie within 20% of the longest.
+proc scan_chain_report {block chains balanced_chains} {
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      incr scan_flops
+    }
+  }
+  if {$scan_flops == 0} {
+    puts [format "SKIP  %-22s %s" scan_chains "no scan flops in this level yet"]
+    return
+  }
+  set complete 0
+  set detail {}
+  set lengths [dict create]
+  set plain_total 0
+  foreach chain $chains {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      lappend detail "scan_in\[$chain\] missing"
+      continue
+    }
+    lassign [follow_chain $block [$bterm getNet]] end flops plain partitions
+    if {$end eq "scan_out\[$chain\]"} {
+      incr complete
+      dict set lengths $chain $flops
+      incr plain_total $plain
+    } else {
+      lappend detail "chain $chain ends at '$end'"
+    }
+  }
+  set balanced 1
+  set measured {}
+  foreach chain $balanced_chains {
+    if {[dict exists $lengths $chain]} {
+      lappend measured [dict get $lengths $chain]
+    }
+  }
+  if {[llength $measured] == [llength $balanced_chains]} {
+    set long  [tcl::mathfunc::max {*}$measured]
+    set short [tcl::mathfunc::min {*}$measured]
+    set balanced [expr {$long > 0 && ($long - $short) <= 0.2 * $long}]
+    lappend detail "clk_dsp chains [join $measured {, }] flops"
+  }
+  lappend detail "$plain_total plain followers"
+  report scan_chains [expr {$complete == [llength $chains] && $balanced}] \
+    "$complete of [llength $chains] chains complete; [join $detail {; }]"
+}
+
+# ----------------------------------------------------------------------------
 # Partition
 # ----------------------------------------------------------------------------
 # rcx_port on its own: utilization after scan, pin edges and routing layers.
@@ -223,6 +337,10 @@ if {$level eq "partition"} {
     set stored [list [$block getMinRoutingLayer] [$block getMaxRoutingLayer]]
     report routing_layers [expr {$port eq {M2 M6} && $stored eq {2 6}}] \
       "partition [join $port ..] (database levels [join $stored ..])"
+  }
+
+  check scan_chains {
+    scan_chain_report $block {0 1 2} {0 1 2}
   }
 
   verdict
@@ -477,91 +595,12 @@ check routing_layers {
 }
 
 # ----------------------------------------------------------------------------
-# Scan chains
+# Top scan chains
 # ----------------------------------------------------------------------------
-# A chain is followed from scan_in[n] through buffers and inverters, SI to QN
-# of each scan flop, and scan_in[k] to scan_out[k] of a partition, until it
-# reaches a scan_out port. A flop's QN may also feed logic through repair
-# buffers, so every branch is searched, depth first, and the first branch
-# that reaches a scan_out port is the chain.
-proc follow_chain {block start_net} {
-  set stack [list [list $start_net 0 {}]]
-  set seen  [dict create]
-  while {[llength $stack] > 0} {
-    lassign [lindex $stack end] net flops partitions
-    set stack [lrange $stack 0 end-1]
-    if {[dict exists $seen [$net getId]]} {
-      continue
-    }
-    dict set seen [$net getId] 1
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
-        return [list [$bterm getName] $flops $partitions]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst   [$iterm getInst]
-      set master [$inst getMaster]
-      set pin    [[$iterm getMTerm] getName]
-      set next   ""
-      set count  $flops
-      set passed $partitions
-      if {[$master getName] eq "rcx_port" && [regexp {^scan_in\[([0-9]+)\]$} $pin -> bit]} {
-        set next [[$inst findITerm "scan_out\[$bit\]"] getNet]
-        lappend passed "[$inst getName].$bit"
-      } elseif {[string match SDF* [$master getName]] && $pin eq "SI"} {
-        set next [[$inst findITerm QN] getNet]
-        incr count
-      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
-        set next [[$inst findITerm Y] getNet]
-      }
-      if {$next ne "" && $next ne "NULL"} {
-        lappend stack [list $next $count $passed]
-      }
-    }
-  }
-  return [list "" 0 {}]
-}
-
+# Chains 0 to 5 pass the partitions as one hop each, so only the top's own
+# clk_dsp chains are balanced here.
 check scan_chains {
-  set scan_flops 0
-  foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-      incr scan_flops
-    }
-  }
-  if {$scan_flops == 0} {
-    puts [format "SKIP  %-22s %s" scan_chains "no scan flops in the top yet"]
-  } else {
-    set complete 0
-    set detail {}
-    set lengths [dict create]
-    for {set chain 0} {$chain < 9} {incr chain} {
-      set bterm [$block findBTerm "scan_in\[$chain\]"]
-      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-        lappend detail "scan_in\[$chain\] missing"
-        continue
-      }
-      lassign [follow_chain $block [$bterm getNet]] end flops partitions
-      if {$end eq "scan_out\[$chain\]"} {
-        incr complete
-        dict set lengths $chain $flops
-      } else {
-        lappend detail "chain $chain ends at '$end'"
-      }
-    }
-    set balanced 1
-    if {[dict exists $lengths 6] && [dict exists $lengths 7]} {
-      set long  [expr {max([dict get $lengths 6], [dict get $lengths 7])}]
-      set short [expr {min([dict get $lengths 6], [dict get $lengths 7])}]
-      set balanced [expr {$long > 0 && ($long - $short) <= 0.2 * $long}]
-      lappend detail "top clk_dsp chains $short and $long flops"
-    }
-    report scan_chains [expr {$complete == 9 && $balanced}] "$complete of 9 chains complete; [join $detail {; }]"
-  }
+  scan_chain_report $block {0 1 2 3 4 5 6 7 8} {6 7}
 }
 
 # ----------------------------------------------------------------------------

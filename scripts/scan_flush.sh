@@ -131,18 +131,26 @@ fi
 # ----------------------------------------------------------------------------
 # Broken copies
 # ----------------------------------------------------------------------------
-# Each copy changes the first netlist only and must fail with a verdict,
-# not stop short of one.
+# Each copy changes one netlist, the first that holds what the fault needs,
+# and must fail with a verdict, not stop short of one. The top holds no
+# plain follower, so a run is broken in the partition.
 [ $status -eq 0 ] || cannot_run "the unbroken design fails, so the selftest proves nothing"
-for kind in scan-in gate; do
+for kind in scan-in run gate; do
   broken=$out/broken_$kind.v
-  note=$(python3 $flush_tool break --kind $kind --netlist "${netlists[0]}" --json "$out/design/structure.json" \
-    --chains "$out/design/chains.json" --output "$broken") || cannot_run "could not break a copy: $note"
+  designs=()
+  for position in "${!netlists[@]}"; do
+    note=$(python3 $flush_tool break --kind $kind --netlist "${netlists[$position]}" --json "$out/design/structure.json" \
+      --chains "$out/design/chains.json" --output "$broken") || continue
+    designs=("${netlists[@]}")
+    designs[$position]=$broken
+    break
+  done
+  [ ${#designs[@]} -gt 0 ] || cannot_run "could not break a copy ($kind): $note"
   echo "scan flush $top, broken copy: $note"
-  flush "$out/$kind" "$broken" "${netlists[@]:1}"
+  flush "$out/$kind" "${designs[@]}"
   case $? in
     0) echo "FAIL scan_flush $top selftest: broken copy ($kind) passed"; exit 1 ;;
     2) cannot_run "broken copy ($kind) could not be flushed" ;;
   esac
 done
-echo "PASS scan_flush $top selftest: the unbroken design passed and both broken copies failed"
+echo "PASS scan_flush $top selftest: the unbroken design passed and every broken copy failed"

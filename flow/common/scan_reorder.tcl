@@ -5,9 +5,11 @@
 # The chains were stitched by location before the tree, so neighbours in a
 # chain often hang on different leaf buffers, and the skew between those
 # leaves eats the hold margin of a bare QN to SI hop. Here each clock's
-# flops are taken leaf by leaf, the leaves in a nearest-neighbour tour from
-# the scan pins, and cut again into chains of equal length. The chains keep
-# their ports, their head nets (behind any port buffer) and their tail pins.
+# runs (a scan flop and the plain flops that shift behind it) are taken
+# leaf by leaf of their scan flop, the leaves in a nearest-neighbour tour
+# from the scan pins, and cut again into chains of equal flop count. The
+# chains keep their ports, their head nets (behind any port buffer) and
+# their tail pins.
 
 set block [ord::get_db_block]
 
@@ -55,7 +57,16 @@ proc reorder_distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Greedy tour over items {key x y}, from a start point
+proc reorder_module_name {inst} {
+  set module [$inst getModule]
+  if {$module eq "NULL"} {
+    return ""
+  }
+  return [lindex [split [$module getName] \$] 0]
+}
+
+# Greedy tour over items {key x y} or {key x y exit_x exit_y}, from a start
+# point
 proc reorder_tour {items start} {
   set order {}
   set here $start
@@ -73,7 +84,7 @@ proc reorder_tour {items start} {
     }
     set item [lindex $items $best]
     lappend order $item
-    set here [lrange $item 1 2]
+    set here [lrange $item end-1 end]
     set items [lreplace $items $best $best]
   }
   return $order
@@ -82,9 +93,14 @@ proc reorder_tour {items start} {
 # ----------------------------------------------------------------------------
 # Present chains
 # ----------------------------------------------------------------------------
-# Each chain is followed back from its scan_out port. The tail pin is the
-# load on the last flop's output that leads to the port, and the head net is
-# the net on the first flop's SI pin.
+# Each chain is followed back from its scan_out port, through SI of scan
+# flops and through D of the plain flops that follow them. The tail pin is
+# the load on the last flop's output that leads to the port, and the head
+# net is the net on the first flop's SI pin.
+set keep_modules {rcx_reset_sync rcx_sync}
+if {[info exists ::env(SCAN_KEEP_MODULES)]} {
+  set keep_modules $::env(SCAN_KEEP_MODULES)
+}
 set heads   [dict create]
 set tails   [dict create]
 set members [dict create]
@@ -110,7 +126,13 @@ foreach index [lsort -integer [concat {*}[dict values $plan]]] {
       }
       lappend chain $inst
       set sink [$inst findITerm SI]
-    } elseif {[regexp {^(BUF|HB)} $master]} {
+    } elseif {[string match DFF* $master] && [reorder_module_name $inst] ni $keep_modules} {
+      if {[llength $chain] == 0} {
+        set tail $sink
+      }
+      lappend chain $inst
+      set sink [$inst findITerm D]
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       set sink [$inst findITerm A]
     } else {
       utl::error FLW 963 "scan reorder: chain $index passes through [$inst getName] ($master)"
@@ -123,9 +145,22 @@ foreach index [lsort -integer [concat {*}[dict values $plan]]] {
   if {[llength $chain] == 0 || $tail eq ""} {
     utl::error FLW 965 "scan reorder: chain $index holds no scan flop"
   }
-  dict set heads   $index [[[lindex $chain end] findITerm SI] getNet]
-  dict set tails   $index $tail
-  dict set members $index $chain
+  if {![string match SDFH* [[[lindex $chain end] getMaster] getName]]} {
+    utl::error FLW 967 "scan reorder: chain $index starts on plain flop [[lindex $chain end] getName]"
+  }
+  dict set heads $index [[[lindex $chain end] findITerm SI] getNet]
+  dict set tails $index $tail
+
+  # Runs, head to tail
+  set runs {}
+  foreach inst [lreverse $chain] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend runs [list $inst]
+    } else {
+      lset runs end [concat [lindex $runs end] [list $inst]]
+    }
+  }
+  dict set members $index $runs
 }
 
 # ----------------------------------------------------------------------------
@@ -142,29 +177,29 @@ foreach inst [$block getInsts] {
 
 set orders [dict create]
 dict for {clock indices} $plan {
-  set flops {}
+  set runs {}
   foreach index $indices {
-    lappend flops {*}[dict get $members $index]
+    lappend runs {*}[dict get $members $index]
   }
-  if {[llength $flops] == 0} {
+  if {[llength $runs] == 0} {
     utl::error FLW 966 "scan reorder: no flop on the $clock chains"
   }
 
-  # Leaves, each with its flops and their centroid
+  # Leaves of the scan flops, each with its runs and their centroid
   set leaves [dict create]
-  foreach inst $flops {
-    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  foreach run $runs {
+    dict lappend leaves [[[[lindex $run 0] findITerm CLK] getNet] getName] $run
   }
   set items {}
-  dict for {leaf insts} $leaves {
+  dict for {leaf leaf_runs} $leaves {
     set x 0.0
     set y 0.0
-    foreach inst $insts {
-      lassign [reorder_centre $inst] cx cy
+    foreach run $leaf_runs {
+      lassign [reorder_centre [lindex $run 0]] cx cy
       set x [expr {$x + $cx}]
       set y [expr {$y + $cy}]
     }
-    set count [llength $insts]
+    set count [llength $leaf_runs]
     lappend items [list $leaf [expr {$x / $count}] [expr {$y / $count}]]
   }
 
@@ -202,38 +237,50 @@ dict for {clock indices} $plan {
     set route [linsert $route [expr {$best + 1}] $item]
   }
 
+  # A run enters at its scan flop and leaves at its last flop.
   set order {}
-  set far_flops [dict create]
+  set far_runs [dict create]
   foreach item $route {
-    set flop_items {}
-    foreach inst [dict get $leaves [lindex $item 0]] {
-      lappend flop_items [list $inst {*}[reorder_centre $inst]]
+    set run_items {}
+    foreach run [dict get $leaves [lindex $item 0]] {
+      lappend run_items [list $run {*}[reorder_centre [lindex $run 0]] {*}[reorder_centre [lindex $run end]]]
       if {[lsearch -exact $far $item] >= 0} {
-        dict set far_flops $inst 1
+        dict set far_runs [lindex $run 0] 1
       }
     }
-    foreach flop_item [reorder_tour $flop_items $here] {
-      lappend order [lindex $flop_item 0]
-      set here [lrange $flop_item 1 2]
+    foreach run_item [reorder_tour $run_items $here] {
+      lappend order [lindex $run_item 0]
+      set here [lrange $run_item 3 4]
     }
   }
 
-  set count  [llength $order]
+  # Cuts by flop count, never next to a run beyond the partitions
+  set ends {}
+  set count 0
+  foreach run $order {
+    incr count [llength $run]
+    lappend ends $count
+  }
+  set runs_total [llength $order]
   set groups [llength $indices]
   set cuts   [list 0]
   for {set g 1} {$g < $groups} {incr g} {
-    set cut [expr {$g * $count / $groups}]
-    while {$cut < $count - 1 && ([dict exists $far_flops [lindex $order [expr {$cut - 1}]]] ||
-                                 [dict exists $far_flops [lindex $order $cut]])} {
+    set cut 0
+    while {$cut < $runs_total - 1 && [lindex $ends $cut] <= $g * $count / $groups} {
+      incr cut
+    }
+    while {$cut < $runs_total - 1 && ([dict exists $far_runs [lindex $order [expr {$cut - 1}] 0]] ||
+                                      [dict exists $far_runs [lindex $order $cut 0]])} {
       incr cut
     }
     lappend cuts $cut
   }
-  lappend cuts $count
+  lappend cuts $runs_total
   for {set g 0} {$g < $groups} {incr g} {
     dict set orders [lindex $indices $g] [lrange $order [lindex $cuts $g] [expr {[lindex $cuts [expr {$g + 1}]] - 1}]]
   }
-  puts [format "scan reorder: %s %d flops on %d leaves, %d beyond the partitions" $clock $count [dict size $leaves] [llength $far]]
+  puts [format "scan reorder: %s %d flops in %d runs on %d leaves, %d beyond the partitions" \
+    $clock $count $runs_total [dict size $leaves] [llength $far]]
 }
 
 # ----------------------------------------------------------------------------
@@ -244,25 +291,26 @@ set hops   0
 dict for {index order} $orders {
   set previous [dict get $heads $index]
   set previous_leaf ""
-  foreach inst $order {
+  foreach run $order {
+    set inst [lindex $run 0]
+    set last [lindex $run end]
     set scan_in [$inst findITerm SI]
     if {[$scan_in getNet] ne "NULL"} {
       $scan_in disconnect
     }
     $scan_in connect $previous
-    set output [$inst findITerm QN]
+    set output [$last findITerm QN]
     if {[$output getNet] eq "NULL"} {
-      $output connect [odb::dbNet_create $block "scan_chain${index}_[$inst getId]"]
+      $output connect [odb::dbNet_create $block "scan_chain${index}_[$last getId]"]
     }
     set previous [$output getNet]
-    set leaf [[$inst findITerm CLK] getNet]
     if {$previous_leaf ne ""} {
       incr hops
-      if {$leaf eq $previous_leaf} {
+      if {[[$inst findITerm CLK] getNet] eq $previous_leaf} {
         incr shared
       }
     }
-    set previous_leaf $leaf
+    set previous_leaf [[$last findITerm CLK] getNet]
   }
   set tail [dict get $tails $index]
   $tail disconnect
@@ -277,23 +325,23 @@ dict for {index order} $orders {
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$tail_inst getMaster] getHeight])}]
     $tail_inst setLocation $x $y
   } else {
-    $tail_inst setLocation {*}[[lindex $order end] getLocation]
+    $tail_inst setLocation {*}[[lindex $order end end] getLocation]
   }
 }
-puts [format "scan reorder: %d of %d hops between flops of one leaf" $shared $hops]
+puts [format "scan reorder: %d of %d hops join runs of one leaf" $shared $hops]
 
 # ----------------------------------------------------------------------------
 # Buffers and nets left without loads
 # ----------------------------------------------------------------------------
 # Buffers that the placement repair put between two old neighbours now
-# drive nothing.
+# drive nothing. Spare buffers drive nothing either, and are dont_touch.
 set removed_buffers 0
 set removed 1
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|HB)} $master] || [string match clk* [$inst getName]]} {
+    if {![regexp {^(BUF|HB)} $master] || [string match clk* [$inst getName]] || [$inst isDoNotTouch]} {
       continue
     }
     set net [[$inst findITerm Y] getNet]

@@ -30,11 +30,109 @@ if {[llength [all_clocks]] > 0} {
   write_sdc -no_timestamp $constraints
 }
 
+proc swap_module_name {inst} {
+  set module [$inst getModule]
+  if {$module eq "NULL"} {
+    return ""
+  }
+  return [lindex [split [$module getName] \$] 0]
+}
+
+# Flop whose QN drives a net through buffers and inverters only
+proc swap_shift_source {net} {
+  for {set depth 0} {$depth < 50} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "OUTPUT"} {
+        return ""
+      }
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      }
+    }
+    if {[llength $drivers] != 1} {
+      return ""
+    }
+    set driver [lindex $drivers 0]
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(DFF|SDFH)} $master] && [[$driver getMTerm] getName] eq "QN"} {
+      return $inst
+    }
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
+# Shift followers
+# ----------------------------------------------------------------------------
+# A flop whose D is a buffered or inverted copy of another chain flop's QN,
+# on the same clock net, shifts in scan exactly as in function. It stays a
+# plain flop and is stitched right behind that leader. A leader keeps one
+# such follower, and any further one is swapped.
+set candidates [dict create]
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^DFFHQNx[123]_ASAP7_75t_} $master_name] && [swap_module_name $inst] ni $keep_modules} {
+    dict set candidates [$inst getName] $inst
+  }
+}
+
+set leader_of [dict create]
+set led       [dict create]
+foreach name [lsort -dictionary [dict keys $candidates]] {
+  set inst   [dict get $candidates $name]
+  set leader [swap_shift_source [[$inst findITerm D] getNet]]
+  if {$leader eq "" || $leader eq $inst || ![dict exists $candidates [$leader getName]]} {
+    continue
+  }
+  if {[[$inst findITerm CLK] getNet] ne [[$leader findITerm CLK] getNet]} {
+    continue
+  }
+  set leader_name [$leader getName]
+  if {[dict exists $led $leader_name]} {
+    continue
+  }
+  dict set leader_of $name $leader_name
+  dict set led $leader_name 1
+}
+
+# A ring of followers has no scan flop to enter by, so one flop of each ring
+# is swapped.
+set rings 0
+foreach name [lsort -dictionary [dict keys $leader_of]] {
+  set visited [list $name]
+  set current $name
+  while {[dict exists $leader_of $current]} {
+    set current [dict get $leader_of $current]
+    if {$current eq $name} {
+      dict unset leader_of $name
+      incr rings
+      break
+    }
+    if {$current in $visited} {
+      break
+    }
+    lappend visited $current
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Swap
 # ----------------------------------------------------------------------------
-set swapped 0
-set kept    {}
+set swapped   0
+set followers 0
+set saved     0.0
+set kept      {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^(DFF|SDF|DHL|DLL)} $master_name]} {
@@ -45,12 +143,16 @@ foreach inst [$block getInsts] {
   }
 
   set module [$inst getModule]
-  set module_name ""
-  if {$module ne "NULL"} {
-    set module_name [lindex [split [$module getName] \$] 0]
-  }
-  if {$module_name in $keep_modules} {
+  if {[swap_module_name $inst] in $keep_modules} {
     lappend kept "[$inst getName] $master_name"
+    continue
+  }
+  if {[dict exists $leader_of [$inst getName]]} {
+    set twin [$db findMaster [regsub {^DFFHQN} $master_name SDFH]]
+    if {$twin ne "NULL"} {
+      set saved [expr {$saved + ([$twin getWidth] - [[$inst getMaster] getWidth]) * [$twin getHeight]}]
+    }
+    incr followers
     continue
   }
 
@@ -101,6 +203,9 @@ if {[file exists $constraints]} {
 }
 
 puts "scan swap: $swapped flops swapped to SDFH, [llength $kept] kept off the chains"
+set dbu [$block getDbUnitsPerMicron]
+puts [format "scan swap: %d flops kept plain behind the flop they follow, %.2f um2 saved, %d rings opened" \
+  $followers [expr {$saved / ($dbu * $dbu)}] $rings]
 foreach line $kept {
   puts "  kept $line"
 }

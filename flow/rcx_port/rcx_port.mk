@@ -14,8 +14,10 @@ $(if $(FLOW_HOME),,$(error FLOW_HOME must name the OpenROAD-flow-scripts flow fo
 # The drive strengths below x1 stay allowed, because they are a third
 # smaller and ABC picks them only where the load is light. Synthesis also
 # leaves SLVT out, since with all three Vt ABC took SLVT for 48% of the
-# cells. Repair and the tree still use it.
-RCX_PORT_DONT_USE       = SDF* ICG* DFFHQx4_ASAP7*
+# cells. Repair and the tree still use it. The HB delay cells stay barred,
+# because repair_design took them as wire buffers once the xp names were
+# allowed and chained eight of them on one net (158 ps short at the top).
+RCX_PORT_DONT_USE       = SDF* ICG* DFFHQx4_ASAP7* HB*_ASAP7*
 RCX_PORT_SYNTH_DONT_USE = $(RCX_PORT_DONT_USE) *_ASAP7_75t_SL
 
 RCX_PORT_MAKE = $(MAKE) -C $(RCX_ROOT) -f $(FLOW_HOME)/Makefile \

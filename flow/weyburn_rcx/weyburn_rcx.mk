@@ -12,7 +12,7 @@ $(if $(FLOW_HOME),,$(error FLOW_HOME must name the OpenROAD-flow-scripts flow fo
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
 # line. DFFHQx4 has no scan twin, so flops map to DFFHQN for the later swap.
 # Drive strengths and Vt in synthesis as in the partition (rcx_port.mk).
-TOP_DONT_USE       = SDF* ICG* DFFHQx4_ASAP7*
+TOP_DONT_USE       = SDF* ICG* DFFHQx4_ASAP7* HB*_ASAP7*
 TOP_SYNTH_DONT_USE = $(TOP_DONT_USE) *_ASAP7_75t_SL
 
 TOP_MAKE = $(MAKE) -C $(RCX_ROOT) -f $(FLOW_HOME)/Makefile \
@@ -199,6 +199,12 @@ floorplan_check_selftest:
 	cd $(RCX_ROOT) && ! TOP_RESULTS=$(TOP_RESULTS) PORT_RESULTS=$(RCX_PORT_RESULTS) PLACED_ODB=$(SELFTEST)/broken_chain.odb \
 	  PENDING_FILE=/dev/null openroad -exit -no_init scripts/check_floorplan.tcl > $(SELFTEST)/broken_chain.log
 	grep "^FAIL  scan_chains" $(SELFTEST)/broken_chain.log
+	@echo "== shift run cut in its middle, floorplan check"
+	cd $(RCX_ROOT) && PLACED_ODB=$(PORT_GPL) FAULT_ODB=$(SELFTEST)/broken_run.odb \
+	  openroad -exit -no_init tests/cases/floorplan_broken_run.tcl
+	cd $(RCX_ROOT) && ! CHECK_LEVEL=partition PLACED_ODB=$(SELFTEST)/broken_run.odb \
+	  PENDING_FILE=/dev/null openroad -exit -no_init scripts/check_floorplan.tcl > $(SELFTEST)/broken_run.log
+	grep "^FAIL  scan_chains" $(SELFTEST)/broken_run.log
 	@echo "== partition clock pin on the north edge, floorplan check"
 	cd $(RCX_ROOT) && PLACED_ODB=$(PORT_GPL) FAULT_ODB=$(SELFTEST)/port_clock_north.odb \
 	  openroad -exit -no_init tests/cases/floorplan_port_clock_north.tcl

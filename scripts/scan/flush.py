@@ -25,6 +25,7 @@ OFF_CHAIN = [
 
 # A pin and its net, escaped names with their closing space
 PIN_SI = re.compile(r"\.SI\((\\\S+ |[^\s()]+)\s*\)")
+PIN_D = re.compile(r"\.D\((\\\S+ |[^\s()]+)\s*\)")
 
 RESET_PORT = re.compile(r"(^rst.*_n$|resetn$)")
 HIGH_PORTS = {"scan_en", "test_mode"}
@@ -163,8 +164,26 @@ class Netlist:
         return None
 
 
+def is_plain(kind):
+    return bool(PLAIN_FLOP.match(kind)) and not SCAN_FLOP.match(kind)
+
+
+def synchronizer(name):
+    return any(rule.search(name) for rule in OFF_CHAIN)
+
+
+def tied_clock(netlist, name):
+    """Spare flops have their clock on a tie cell and never capture"""
+    bit = netlist.pin(name, "CLK")
+    if isinstance(bit, str):
+        return True
+    driver = netlist.drivers.get(bit)
+    return bool(driver) and netlist.cells[driver[0]]["type"].startswith("TIE")
+
+
 def trace_chain(netlist, index):
-    """Walk back from scan_out[index] to a scan_in bit"""
+    """Walk back from scan_out[index] to a scan_in bit, through SI of scan
+    flops and D of the plain flops that shift behind them"""
     bit = netlist.ports["scan_out"]["bits"][index]
     members = []
     inversions = 0
@@ -190,6 +209,12 @@ def trace_chain(netlist, index):
             members.append(cell)
             inversions += 1
             bit = netlist.pin(cell, "SI")
+        elif is_plain(kind):
+            if synchronizer(cell):
+                return members, inversions, f"passes synchronizer flop {cell}"
+            members.append(cell)
+            inversions += 1
+            bit = netlist.pin(cell, "D")
         elif BUFFER.match(kind):
             bit = netlist.pin(cell, netlist.single_input(cell))
         elif INVERTER.match(kind):
@@ -200,8 +225,9 @@ def trace_chain(netlist, index):
 
 
 def branch_owner(netlist, name, owners):
-    """Chain that an off-chain scan flop takes its SI from, if any"""
-    bit = netlist.pin(name, "SI")
+    """Chain that an off-chain flop takes its SI (or a plain flop its D) from,
+    if any"""
+    bit = netlist.pin(name, "SI" if SCAN_FLOP.match(netlist.cells[name]["type"]) else "D")
     for _ in range(100000):
         if bit not in netlist.drivers:
             return None
@@ -211,6 +237,8 @@ def branch_owner(netlist, name, owners):
         kind = netlist.cells[cell]["type"]
         if SCAN_FLOP.match(kind):
             bit = netlist.pin(cell, "SI")
+        elif is_plain(kind):
+            bit = netlist.pin(cell, "D")
         elif BUFFER.match(kind) or INVERTER.match(kind):
             bit = netlist.pin(cell, netlist.single_input(cell))
         else:
@@ -226,8 +254,7 @@ def command_trace(arguments):
     width = len(netlist.ports["scan_out"]["bits"])
 
     scan_flops = [name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell["type"])]
-    plain_flops = [name for name, cell in netlist.cells.items()
-                   if PLAIN_FLOP.match(cell["type"]) and not SCAN_FLOP.match(cell["type"])]
+    plain_flops = [name for name, cell in netlist.cells.items() if is_plain(cell["type"])]
 
     clocks = set()
     for name in scan_flops + plain_flops:
@@ -251,6 +278,7 @@ def command_trace(arguments):
         chains.append({
             "index": index,
             "length": len(members),
+            "plain": sum(1 for name in members if is_plain(netlist.cells[name]["type"])),
             "parity": inversions % 2,
             "clock": ",".join(roots),
             "head": members[-1] if members else "",
@@ -274,9 +302,19 @@ def command_trace(arguments):
                     if netlist.source(netlist.pin(name, "SE")) != "scan_en"]
     if loose_enable:
         faults.append(f"{len(loose_enable)} scan flops with SE not from scan_en, first {loose_enable[0]}")
-    unlisted = [name for name in plain_flops if not any(rule.search(name) for rule in OFF_CHAIN)]
+    unlisted = []
+    for name in plain_flops:
+        if name in membership or synchronizer(name) or tied_clock(netlist, name):
+            continue
+        owner = branch_owner(netlist, name, owners)
+        if owner is None:
+            unlisted.append(name)
+        else:
+            chains[owner]["problems"].append(f"{name} hangs off this chain")
     if unlisted:
-        faults.append(f"{len(unlisted)} plain flops that are not synchronizers, first {unlisted[0]}")
+        faults.append(f"{len(unlisted)} plain flops that are neither on a chain nor synchronizers, "
+                      f"first {unlisted[0]}")
+    followers = sum(chain["plain"] for chain in chains)
 
     inputs = {name: len(port["bits"]) for name, port in netlist.ports.items()
               if port["direction"] == "input"}
@@ -290,7 +328,8 @@ def command_trace(arguments):
         "inputs": inputs,
         "outputs": outputs,
         "scan_flops": len(scan_flops),
-        "plain_flops": len(plain_flops),
+        "plain_flops": len(plain_flops) - followers,
+        "followers": followers,
     }
     with open(arguments.output, "w") as handle:
         json.dump(summary, handle, indent=1)
@@ -388,7 +427,7 @@ def command_compare(arguments):
         fail(f"simulation gave {len(seen)} samples for {len(sent)} cycles")
 
     failures = 0
-    print(f"  {'chain':>5} {'clock':<8} {'length':>6} {'parity':>6} {'compared':>8}  verdict")
+    print(f"  {'chain':>5} {'clock':<8} {'length':>6} {'plain':>6} {'parity':>6} {'compared':>8}  verdict")
     for chain in chains:
         index = chain["index"]
         column = width - 1 - index
@@ -412,7 +451,8 @@ def command_compare(arguments):
                                 f"{mismatches[0]}{delay_hint(bits_in, bits_out)}")
         verdict = "PASS" if not problems else "FAIL " + "; ".join(problems)
         failures += bool(problems)
-        print(f"  {index:>5} {chain['clock']:<8} {length:>6} {parity:>6} {compared:>8}  {verdict}")
+        print(f"  {index:>5} {chain['clock']:<8} {length:>6} {chain['plain']:>6} {parity:>6} "
+              f"{compared:>8}  {verdict}")
 
     for fault in summary["faults"]:
         print(f"  FAIL {fault}")
@@ -421,8 +461,9 @@ def command_compare(arguments):
     if enabled:
         print(f"  FAIL an SRAM was enabled on {enabled} shift edges")
         failures += 1
-    print(f"  INFO {summary['scan_flops']} scan flops, {summary['plain_flops']} plain flops "
-          f"off the chains, clocks {', '.join(summary['clocks'])}")
+    print(f"  INFO {summary['scan_flops']} scan flops, {summary['followers']} plain flops shifting "
+          f"behind them, {summary['plain_flops']} plain flops off the chains, "
+          f"clocks {', '.join(summary['clocks'])}")
     return failures
 
 
@@ -442,10 +483,30 @@ def delay_hint(bits_in, bits_out):
 # Broken copies for the selftest
 # ----------------------------------------------------------------------------
 def instance_span(text, name):
-    match = re.search(r" \\?" + re.escape(name) + r"\s+\(", text)
-    if not match:
-        return None
-    return match.start(), text.find(";", match.start())
+    """Where a flattened cell stands in one netlist, under its full name or
+    under the name within its module (the part after an instance path)"""
+    candidates = [name] + [name[index + 1:] for index, char in enumerate(name) if char == "."]
+    for candidate in candidates:
+        match = re.search(r" \\?" + re.escape(candidate) + r"\s+\(", text)
+        if match:
+            return match.start(), text.find(";", match.start())
+    return None
+
+
+def clock_gate_of(netlist, name):
+    bit = netlist.pin(name, "CLK")
+    for _ in range(100):
+        driver = netlist.drivers.get(bit)
+        if not driver:
+            return None
+        cell = driver[0]
+        kind = netlist.cells[cell]["type"]
+        if CLOCK_GATE.match(kind):
+            return cell
+        if not (BUFFER.match(kind) or INVERTER.match(kind)):
+            return None
+        bit = netlist.pin(cell, netlist.single_input(cell))
+    return None
 
 
 def command_break(arguments):
@@ -456,10 +517,11 @@ def command_break(arguments):
     netlist = Netlist(arguments.json, summary["top"])
 
     if arguments.kind == "scan-in":
-        # A middle flop takes the SI net of the flop before it, so that flop
-        # drops out of the chain.
+        # A middle scan flop takes the SI net of the scan flop before it, so
+        # that flop and any plain flops behind it drop out of the chain.
         for chain in sorted(summary["chains"], key=lambda c: -c["length"]):
             members, _, _ = trace_chain(netlist, chain["index"])
+            members = [name for name in members if SCAN_FLOP.match(netlist.cells[name]["type"])]
             middle = len(members) // 2
             if len(members) < 3:
                 continue
@@ -476,14 +538,47 @@ def command_break(arguments):
             fail(f"no SI pin on {upstream}")
         block = PIN_SI.sub(lambda _: f".SI({source.group(1)})", text[start:end], count=1)
         note = f"chain {chain['index']}: SI of {target} moved to the SI net of {upstream}"
+    elif arguments.kind == "run":
+        # In the middle of the longest run of plain flops, a follower takes
+        # the D net of the flop before it (SI where that is the scan flop
+        # of a run of one), so that flop drops out.
+        best = None
+        for chain in summary["chains"]:
+            members, _, _ = trace_chain(netlist, chain["index"])
+            plain = [is_plain(netlist.cells[name]["type"]) for name in members]
+            start = 0
+            while start < len(members):
+                end = start
+                while end < len(members) and plain[end]:
+                    end += 1
+                if end - start >= 1 and end < len(members):
+                    middle = (start + end - 1) // 2
+                    target, upstream = members[middle], members[middle + 1]
+                    if (instance_span(text, target) and instance_span(text, upstream)
+                            and (best is None or end - start > best[0])):
+                        best = (end - start, chain["index"], target, upstream)
+                start = end + 1
+        if best is None:
+            fail("no plain flop on a chain in this netlist to break")
+        length, index, target, upstream = best
+        start, end = instance_span(text, target)
+        upstream_span = instance_span(text, upstream)
+        source_pin = PIN_SI if SCAN_FLOP.match(netlist.cells[upstream]["type"]) else PIN_D
+        source = source_pin.search(text[upstream_span[0]:upstream_span[1]])
+        if not source:
+            fail(f"no data pin on {upstream}")
+        block = PIN_D.sub(lambda _: f".D({source.group(1)})", text[start:end], count=1)
+        note = (f"chain {index}: D of {target} moved to the input net of {upstream}, "
+                f"in a run of {length} plain flops")
     else:
-        # The gate in front of the most scan flops is held shut.
+        # The gate in front of the most scan flops, behind any tree buffers,
+        # is held shut.
         fanout = {}
         for name, cell in netlist.cells.items():
             if SCAN_FLOP.match(cell["type"]):
-                driver = netlist.drivers.get(netlist.pin(name, "CLK"))
-                if driver and CLOCK_GATE.match(netlist.cells[driver[0]]["type"]):
-                    fanout[driver[0]] = fanout.get(driver[0], 0) + 1
+                gate = clock_gate_of(netlist, name)
+                if gate:
+                    fanout[gate] = fanout.get(gate, 0) + 1
         gates = [name for name in sorted(fanout, key=lambda g: -fanout[g]) if instance_span(text, name)]
         if not gates:
             fail("no clock gate in front of scan flops in this netlist")
@@ -527,7 +622,7 @@ compare.add_argument("--samples", required=True)
 compare.add_argument("--log", required=True)
 
 breaker = commands.add_parser("break")
-breaker.add_argument("--kind", choices=["scan-in", "gate"], required=True)
+breaker.add_argument("--kind", choices=["scan-in", "run", "gate"], required=True)
 breaker.add_argument("--netlist", required=True)
 breaker.add_argument("--json", required=True)
 breaker.add_argument("--chains", required=True)

@@ -30,14 +30,12 @@ integration reads (LEF, both Liberty views and both SDCs) are committed in
 views that ``make handoff`` writes again. The netlist is 8.6 MB and is not
 committed.
 
-Release 1.1 is release 1.0 with ECO 1 (Weyburn-RCX ECO 1 Notes), which adds
-the register FRAME in the top level only. ``make eco`` builds it on the
-routed top of release 1.0, and ``make eco_handoff`` writes its views into
-``build/handoff_eco1/``, with the text views committed in ``views/eco1/``
-beside those of release 1.0. Its LEF equals release 1.0's below the header
-line (``make eco_check_views``), so every pin, the outline and the grid
-stand as they were, and the partition and its views are those of release
-1.0.
+Release 2.0 is a new base-layer revision with the function and registers
+of release 1.1, so the register FRAME and the revision 0x02 in ID are part
+of its sources. Its die is smaller (Datasheet, section 12), so its LEF,
+views and pin positions differ from release 1.x. Releases 1.0 and 1.1 are
+built from commit d09fa3c, where ``make signoff`` builds release 1.0 and
+applies ECO 1 to it (Weyburn-RCX ECO 1 Notes).
 
 The hand-off views are listed below.
 
@@ -230,8 +228,8 @@ A commit carries the whole staged set, and the set keeps its values, so only
 changed registers need writing. Playback is started as follows.
 
 1. Release both resets after their minimum lengths and wait until
-   STATUS.DSP_RESET reads 0. ID reads 0x5243_5802 (release 1.1) or
-   0x5243_5801 (release 1.0).
+   STATUS.DSP_RESET reads 0. ID reads 0x5243_5802 (releases 1.1 and 2.0)
+   or 0x5243_5801 (release 1.0).
 2. Write SLOT_CFG, NCO_FREQ and GAIN, and CTRL with PORT_EN and SLOT_EN.
 3. Write COMMIT with GO set (0x1) and poll COMMIT until PENDING reads 0.
 4. Let the DMA preload every band until its flag falls (section 9).
@@ -251,7 +249,7 @@ frame index, followed by COMMIT with GO and TIMED set (0x3). A frame lasts
 16 clk_dsp cycles (15.06 ns), and the index wraps every 65,536 frames
 (987 us).
 
-In release 1.1 software reads the index in FRAME. It reads FRAME until
+In releases 1.1 and 2.0 software reads the index in FRAME. It reads FRAME until
 VALID is 1, writes COMMIT_FRAME with FRAME + 11 and then COMMIT with 0x3,
 the three accesses back to back, and the change applies at the boundary of
 frame FRAME + 11 exactly. Each further 15.06 ns between the read and the
@@ -398,5 +396,5 @@ The limits below stand at this checkout.
   as not applicable and traces metal and vias to the cells' pins.
 * A word for a full band stalls every band (section 9), and a timed commit
   that misses its frame holds PENDING for a whole wrap of the frame index
-  (section 8.2). Release 1.1 gives software the index in FRAME, so only a
+  (section 8.2). Releases 1.1 and 2.0 give software the index in FRAME, so only a
   late commit or a restart between the read and the target frame misses.

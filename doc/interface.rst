@@ -110,7 +110,7 @@ Offset    Name          Access  Fields
 0x004     COMMIT        W, R    [0] GO (W) or PENDING (R), [1] TIMED, [2] FLUSH
 0x008     STATUS        R       see below
 0x00C     COMMIT_FRAME  staged  [15:0] target frame index of a timed commit
-0x010     FRAME         R       [15:0] frame index, [16] VALID (release 1.1)
+0x010     FRAME         R       [15:0] frame index, [16] VALID (release 1.1 on)
 0x040+4s  SLOT_CFG(s)   staged  [2:0] BAND, [11:8] CHANNEL (s = 0 to 7)
 0x080+4s  NCO_FREQ(s)   staged  [31:0] frequency word (s = 0 to 7)
 0x0C0+4p  GAIN(p)       staged  [15:0] gain (p = 0, 1), reset value 1024
@@ -118,8 +118,8 @@ Offset    Name          Access  Fields
 ========  ============  ======  ==============================================
 
 The low byte of ID is the revision. Release 1.0 reads 0x5243_5801 and has no
-FRAME register, so a read of 0x010 there ends with ``apb_pslverr``. Release
-1.1 reads 0x5243_5802.
+FRAME register, so a read of 0x010 there ends with ``apb_pslverr``. Releases
+1.1 and 2.0 read 0x5243_5802.
 
 Every staged field resets to zero except GAIN. SLOT_EN bits 0 to 3 belong to
 port 0 and bits 4 to 7 to port 1. A write to COMMIT with GO set starts a

@@ -522,24 +522,26 @@ rises within 8 clk_dsp cycles.
 
 The outline is a 2:1 rectangle, long side east-west. Its core area is the
 standard-cell area of both levels as it enters placement (synthesized, with
-the scan flops swapped in, before taps and before any buffer of placement,
-the tree or repair) plus the SRAM area, divided by 0.54. With the frozen RTL
-that is 2,132 + 2 x 4,460 + 5,618 = 16,669 um2 and a core of 30,869 um2. The
-die is the largest 2:1 die within the 31,800 um2 goal whose core is a whole
-number of rows and sites. The data flow runs west to east.
+the scan flops swapped in and the spare cells placed, before taps and
+before any buffer of placement, the tree or repair) plus the SRAM area,
+divided by 0.54. In the area plan of release 2.0 (section 16.3) that is
+1,997 + 2 x 3,600 + 5,618 = 14,815 um2 and a core of 27,435 um2. The die is
+the smallest 2:1 die whose core is a whole number of rows and sites and
+holds that area. Release 1.x used 2,132 + 2 x 4,460 + 5,618 = 16,669 um2 on a
+die of 252.18 x 126.09 um. The data flow runs west to east.
 
 The outline and its strips are listed below.
 
 ==============================  ===================  =========================
 Item                            Size                 Note
 ==============================  ===================  =========================
-Die                             252.18 x 126.09 um   31,797 um2, 2:1
-Core                            250.02 x 123.93 um   459 rows, 53.8% at start
+Die                             237.60 x 118.80 um   28,227 um2, 2:1
+Core                            235.44 x 116.64 um   432 rows, 53.9% at start
 Input strip (west)              3.24 um              minimum
 SRAM field                      96.90 um             4 x 16.72 + 2 x 15.012
 Crossbar strip                  6.51 um              minimum 6.48 um
-Partition (each)                139.05 x 59.40 um    56.9% after scan
-Channel between partitions      5.06 um              top clock, reset, scan
+Partition (each)                124.47 x 55.62 um    55.0% after scan
+Channel between partitions      5.40 um              top clock, reset, scan
 DAC strip (east)                4.32 um              minimum
 ==============================  ===================  =========================
 
@@ -554,10 +556,9 @@ pins face the channel between them. The DAC port registers sit in the strip
 at the east edge.
 
 Each partition takes the die height that two partitions and a 5 um channel
-leave, and the width that the strips leave at their minimum. Its start is
-therefore 56.9% after scan, above the 55% that the plan allows, and the
-growth margin comes from the hold repair, which adds 642 buffers (46.8 um2)
-instead of 3,608.
+leave, and the width that the strips leave at their minimum. It starts at
+55.0% after scan with its spares, at the 55% that the plan allows (56.9% in
+release 1.x).
 
 13. Clock tree, power and scan
 ==============================
@@ -638,15 +639,18 @@ partition's worst hold 4.3 ps below its own run.
 15. Design status
 =================
 
-The RTL is frozen at commit be51189. A later change to it needs a reason
-from a report, a review or a failing test, which its commit and the run
-records give.
+Release 1.0 is the RTL frozen at commit be51189. Release 1.1 is release 1.0
+with ECO 1, which adds the register FRAME (section 10.2) and the revision
+0x02 in ID, as a patch on a copy of the frozen sources and a scripted change
+of the routed top (Weyburn-RCX ECO 1 notes). Both are built from commit
+d09fa3c.
 
-Release 1.0 is the frozen RTL. Release 1.1 is release 1.0 with ECO 1, which
-adds the register FRAME (section 10.2) and the revision 0x02 in ID. It
-changes the top level only, as a patch on a copy of the frozen sources and a
-scripted change of the routed top (Weyburn-RCX ECO 1 notes). The sections
-above describe release 1.1, and each says what release 1.0 lacks.
+Release 2.0 carries ECO 1 in its sources and recovers area at its causes
+(section 16) on a smaller die (section 12). Its function and registers are
+those of release 1.1. The sections above describe release 2.0, and each says
+what release 1.0 lacks. The RTL of release 2.0 is frozen once its first
+full pass is routed. A later change to it needs a reason from a report, a
+review or a failing test, which its commit and the run records give.
 
 16. Area of release 2.0
 =======================

@@ -14,6 +14,17 @@ odb   = "build/weyburn_rcx/results/asap7/weyburn_rcx/base/6_final.odb"
 gds   = "build/weyburn_rcx/results/asap7/weyburn_rcx/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Outline of release 2.0
+# ----------------------------------------------------------------------------
+# The smallest 2:1 die at 54% of the cells of both levels and the SRAMs in
+# the area plan is 237.60 x 118.80 um (28,227 um2), and the bound leaves
+# about 120 um2 for the row and site grid, as the specification's 31,800
+# um2 bound did for release 1.0.
+[[goal]]
+figure = "die_area_um2"
+max    = 28350
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]

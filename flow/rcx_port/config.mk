@@ -57,28 +57,25 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # Floorplan
 # ----------------------------------------------------------------------------
 # The partition is sized from the top. The top die is 2:1 at 54% starting
-# utilization, counting the cells of both levels as they enter placement and
-# the SRAMs, 16,669 um2 with the frozen RTL. Its largest die under the
-# 31,800 um2 goal is 252.18 x 126.09 um, a core of 250.02 x 123.93 um (459
-# rows) at 53.8%.
+# utilization, counting the cells of both levels as they enter placement,
+# spares included, and the SRAMs: 1,997 + 2 x 3,600 + 5,618 = 14,815 um2 in
+# the area plan of release 2.0. The smallest core of whole rows and sites at
+# or below 54% is 235.44 x 116.64 um (432 rows), at 53.9%.
 #
 # Two partitions with a channel of at least 5 um between them leave each a
-# die height of (123.93 - 5.0) / 2 = 59.46 um, so the core takes 212 rows
-# (57.24 um). West of the partitions lie the input strip (3.24), the SRAM
-# field (4 x 16.72 + 2 x 15.012) and the crossbar strip (6.48), and east of
-# them the DAC strip (4.32), each at its minimum, which leaves a die width of
-# 139.08 um and a core of 2,535 sites (136.89 um).
+# die height of (116.64 - 5.0) / 2 = 55.82 um, so the core takes 198 rows
+# (53.46 um). West of the partitions lie the input strip (3.24), the SRAM
+# field (4 x 16.72 + 2 x 15.012) and the crossbar strip (6.51), and east of
+# them the DAC strip (4.32), each at its minimum, which leaves a die width
+# of 124.47 um and a core of 2,265 sites (122.31 um).
 #
-# Synthesis gives 4,153 um2 of cells and the scan swap 4,460 um2, so the
-# core starts at 56.9% after scan. The plan allows 55%, and the 54% outline
-# leaves no more room once every top strip is at its minimum. The margin for
-# growth comes back from the hold buffers, which the chain order after the
-# tree and the measured hold margin below cut to a few hundred.
-export DIE_AREA  = 0 0 139.05 59.40
-export CORE_AREA = 1.08 1.08 137.97 58.32
+# The plan's 3,600 um2 of cells after scan, spares included, start the
+# 6,539 um2 core at 55.1%.
+export DIE_AREA  = 0 0 124.47 55.62
+export CORE_AREA = 1.08 1.08 123.39 54.54
 
 export RCX_PORT_MAX_UTILIZATION = 0.57
-export RCX_PORT_SCAN_GROWTH     = 1.07
+export RCX_PORT_SCAN_GROWTH     = 1.05
 
 # Chains by clock, numbered as the scan ports
 export SCAN_CHAINS = clk_dsp:0,1,2

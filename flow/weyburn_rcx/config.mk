@@ -63,15 +63,16 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # width is twice its height plus 2.16 um, and the core is a whole number of
 # rows (0.27 um) and sites (0.054 um).
 #
-# The cells of both levels as they enter placement, synthesized and with the
-# scan flops swapped in, are 2,132 um2 at the top and 2 x 4,460 um2 in the
-# partitions, and the eight SRAMs add 5,618 um2, 16,669 um2 in all. At 54%
-# that needs a core of 30,869 um2. The die is the largest 2:1 die under the
-# 31,800 um2 goal whose core is whole rows and sites: 459 rows give a core
-# of 250.02 x 123.93 um and a die of 252.18 x 126.09 um (31,797 um2), at
-# 53.8%. The partition is sized from this core (flow/rcx_port/config.mk).
-export DIE_AREA  ?= 0 0 252.18 126.09
-export CORE_AREA ?= 1.08 1.08 251.10 125.01
+# The cells of both levels as they enter placement, synthesized, with the
+# scan flops swapped in and the spare cells placed, are 1,997 um2 at the top
+# and 2 x 3,600 um2 in the partitions in the area plan of release 2.0, and
+# the eight SRAMs add 5,618 um2, 14,815 um2 in all. At 54% that needs a core
+# of 27,435 um2. The smallest 2:1 die whose core is whole rows and sites and
+# holds that is 432 rows: a core of 235.44 x 116.64 um and a die of
+# 237.60 x 118.80 um (28,227 um2), at 53.9%. The partition is sized from
+# this core (flow/rcx_port/config.mk).
+export DIE_AREA  ?= 0 0 237.60 118.80
+export CORE_AREA ?= 1.08 1.08 236.52 117.72
 
 # Chains by clock, numbered as the scan ports
 export SCAN_CHAINS = clk_dsp:6,7 pclk:8

@@ -44,6 +44,7 @@ layout:
 	$(MAKE) rcx_port_place
 	$(MAKE) rcx_port_cts
 	$(MAKE) rcx_port_route
+	$(MAKE) rcx_port_route_eco
 	$(MAKE) rcx_port_final
 	$(MAKE) rcx_port_abstract
 	$(MAKE) weyburn_rcx_place

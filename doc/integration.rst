@@ -213,10 +213,15 @@ Chain   Clock    Contents
 8       pclk     top-level pclk registers
 ======  =======  ============================================================
 
-The ASAP7 scan flop has only an inverting output, so each stage inverts and a
-chain of odd length returns its input inverted. The clk_dsp chains are
-balanced within 20%. The reset synchronizers and the first stage of each
-crossing synchronizer stay off the chains.
+The plain stages of a shift register (the filter history, the inverse FFT
+delay lines and a few pipeline registers) ride on the chains behind the
+scan flop that heads them, without a scan mux, since they shift in mode
+shift as they do in function. Each partition holds 1,751 such flops. The
+ASAP7 scan flop has only an inverting output, and a plain stage inverts or
+not as its netlist does, so the tester takes each chain's parity from the
+netlist. The clk_dsp chains are balanced so that the shortest is at most
+20% below the longest. The reset synchronizers, the first stage of each
+crossing synchronizer and the spare flops stay off the chains.
 
 8. Software bring-up
 ====================
@@ -373,6 +378,69 @@ centred on the die and each at least half a pad inside its edges, with the
 VSS grid offset by half a pitch in both directions. The pitch is four M9
 strap pitches, so every pad covers a strap of its own net. On the die of
 T12 that gives 7 x 4 VDD and 6 x 3 VSS bumps.
+
+10.3 Spare cells
+----------------
+
+Both levels carry spare cells for a metal-only fix. Each cluster holds
+four NAND2x1, four NOR2x1, four INVx1, two BUFx2, two AOI21x1, two OAI21x1,
+one AO22x1, two DFFHQNx1 and one TIEHIx1, all LVT, with every input on the
+cluster's own TIELOx1 (2.29 um2). The clusters are placed after global
+placement among the cells of the units listed below, where a fix is most
+likely. The gates are dont_touch, so repair leaves them alone. The spare
+flops are left free, since a dont_touch flop stops the tree builder. They
+take no clock and stay off the scan chains, and the gated-flop figure
+counts them apart. Cell names start with ``spare_``, followed by the unit
+and the cluster number.
+
+The clusters of each level are listed below, with the place of each from
+the global placement of its routed database.
+
+Clusters in rcx_port (u_port0 and u_port1 alike), partition coordinates:
+
+==============================  ==========  ==========
+Cluster                         x (um)      y (um)
+==============================  ==========  ==========
+spare_u_slot_mixer_0                  5.69       30.00
+spare_u_slot_mixer_1                 14.73       26.97
+spare_u_slot_mixer_2                 23.79       27.79
+spare_u_slot_mixer_3                 33.35       32.53
+spare_u_chan_input_0                 33.58       20.62
+spare_u_ifft16_0                     56.77        9.58
+spare_u_ifft16_1                     59.75       21.56
+spare_u_ifft16_2                     58.14       32.88
+spare_u_ifft16_3                     58.43       45.54
+spare_u_polyphase_0                  84.87       20.94
+spare_u_polyphase_1                  98.79       20.15
+spare_u_polyphase_2                 114.55       18.83
+spare_u_port_gain_0                  87.40       48.23
+spare_u_port_gain_1                 103.82       46.00
+spare_u_port_gain_2                 116.89       44.52
+spare_top_0                          42.08       37.21
+==============================  ==========  ==========
+
+Clusters in the top level, die coordinates:
+
+==============================  ==========  ==========
+Cluster                         x (um)      y (um)
+==============================  ==========  ==========
+spare_u_regs_0                       84.15        7.24
+spare_u_regs_1                       82.05       18.05
+spare_u_regs_2                       89.76       65.94
+spare_u_sequencer_0                  75.67       11.91
+spare_u_sequencer_1                 103.77       53.38
+spare_u_config_sync_0               102.33       51.88
+spare_u_xbar_0                       79.47       66.42
+spare_u_band_fifo_2_0                73.59       93.39
+spare_u_band_fifo_5_0                32.30       33.20
+==============================  ==========  ==========
+
+A metal-only fix takes the cells of the nearest cluster. Each input used
+is lifted from the tie net and wired to its new driver, the output is
+wired to its loads, and the changed nets are routed again on the base
+layers as they stand. A spare flop needs its CLK wired to a leaf of the
+clock tree near it, and timing and hold are checked again on the routed
+database.
 
 11. Known limits
 ================

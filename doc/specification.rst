@@ -608,7 +608,9 @@ query.
    clock pin and the register tree are added or taken out, never on the port
    branches.
 
-Full scan uses nine chains. Chains 0 to 2 run in u_port0, chains 3 to 5 in
+Full scan uses nine chains. A plain flop whose D comes through buffers or
+inverters from the QN of one flop on the same clock net rides on the chain
+behind that flop without a scan mux (section 16.2, A5). Chains 0 to 2 run in u_port0, chains 3 to 5 in
 u_port1, chains 6 and 7 are the top's clk_dsp chains and chain 8 the pclk
 chain. The chains are stitched by location after global placement and
 reordered after the tree, leaf buffer by leaf buffer, so that most hops join
@@ -725,13 +727,14 @@ A3     The upper half of the next phase is added in the cycle of   -64 flops
        ``advance`` from the registered lower half and its carry,   per
        so only the lower half keeps a register. The sum needs a    partition
        16-bit add after the frequency pin.
-A5     Plain shift registers keep their plain flops in scan. In    about -110
-       the mapped netlist, a flop whose D net is driven by the QN  um2 per
+A5     Plain shift registers keep their plain flops in scan. In    -128 um2
+       the mapped netlist, a flop whose D net is driven by the QN  per
        of one flop of the same clock net, directly or through one  partition
        inverter, and which no other flop of that net follows, is
        stitched behind it as it stands. Only the first flop of
        such a run is a scan flop. This covers the filter history
-       (1,054 flops) and the inverse FFT delay lines (450 flops).
+       (1,054 flops), the inverse FFT delay lines (450 flops) and
+       a few pipeline registers, 1,751 flops in all.
        Shift mode shifts them as it does in function, and each
        stage's inversion is taken from the netlist. Synchronizer
        stages stay off the chains as before.

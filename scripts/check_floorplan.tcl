@@ -70,6 +70,18 @@ proc cell_area {block} {
   return $area
 }
 
+# Spare cells come after global placement, so they are read from the
+# placed database.
+proc spare_area {block} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      set area [expr {$area + [master_area [$inst getMaster]]}]
+    }
+  }
+  return $area
+}
+
 proc open_block {path} {
   if {![file exists $path]} {
     error "$path not found"
@@ -374,12 +386,21 @@ check aspect {
 # swapped in, before taps and before any buffer of placement, the tree or
 # repair), the SRAMs at their footprint, over the core of the placed top.
 check utilization {
-  set top_cells  [cell_area [open_block $top_results/2_1_floorplan.odb]]
-  set port_cells [cell_area [open_block $port_results/2_1_floorplan.odb]]
+  set port_placed [lindex [lsort -decreasing [glob -nocomplain $port_results/3_place.odb $port_results/3_3_place_gp.odb]] 0]
+  if {$port_placed eq ""} {
+    error "no placed partition database in $port_results"
+  }
+  set top_spares  [spare_area $block]
+  set port_spares [spare_area [open_block $port_placed]]
+  set top_cells  [expr {[cell_area [open_block $top_results/2_1_floorplan.odb]] + $top_spares}]
+  set port_cells [expr {[cell_area [open_block $port_results/2_1_floorplan.odb]] + $port_spares}]
   set flat [expr {100.0 * ($top_cells + 2 * $port_cells + $sram_area) / $core_area}]
   report utilization [expr {abs($flat - 54.0) <= 2.0}] \
-    [format "%.1f%% (top %.0f, partitions 2 x %.0f, SRAMs %.0f um2 over core %.0f um2; 54 +/- 2)" \
+    [format "%.1f%% (top %.0f, partitions 2 x %.0f, spares included, SRAMs %.0f um2 over core %.0f um2; 54 +/- 2)" \
       $flat $top_cells $port_cells $sram_area $core_area]
+  report cell_area [expr {$top_spares > 0 && $port_spares > 0 && $top_cells + 2 * $port_cells <= 9394.0}] \
+    [format "%.0f um2 of both levels entering placement, spares %.1f + 2 x %.1f um2 (at most 9,394)" \
+      [expr {$top_cells + 2 * $port_cells}] $top_spares $port_spares]
 
   # After placement, for information only
   if {[file exists $port_results/3_place.odb]} {

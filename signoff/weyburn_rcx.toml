@@ -130,54 +130,41 @@ input_ns = [0.0, 4.0]
 # pitch derivation.
 [power]
 sources.VDD = [
-  ["M9", 25.580, 1.045], ["M9", 25.580, 5.045], ["M9", 25.580, 9.045], ["M9", 25.580, 13.045], ["M9", 25.580, 17.045], ["M9", 16.580, 1.045], ["M9", 16.580, 5.045], ["M9", 16.580, 9.045], ["M9", 16.580, 13.045], ["M9", 16.580, 17.045],
-  ["M9", 61.580, 1.045], ["M9", 61.580, 5.045], ["M9", 61.580, 9.045], ["M9", 61.580, 13.045], ["M9", 61.580, 17.045], ["M9", 52.580, 1.045], ["M9", 52.580, 5.045], ["M9", 52.580, 9.045], ["M9", 52.580, 13.045], ["M9", 52.580, 17.045],
-  ["M9", 97.580, 1.045], ["M9", 97.580, 5.045], ["M9", 97.580, 9.045], ["M9", 97.580, 13.045], ["M9", 97.580, 17.045], ["M9", 88.580, 1.045], ["M9", 88.580, 5.045], ["M9", 88.580, 9.045], ["M9", 88.580, 13.045], ["M9", 88.580, 17.045],
-  ["M9", 133.580, 1.045], ["M9", 133.580, 5.045], ["M9", 133.580, 9.045], ["M9", 133.580, 13.045], ["M9", 133.580, 17.045], ["M9", 124.580, 1.045], ["M9", 124.580, 5.045], ["M9", 124.580, 9.045], ["M9", 124.580, 13.045], ["M9", 124.580, 17.045],
-  ["M9", 169.580, 1.045], ["M9", 169.580, 5.045], ["M9", 169.580, 9.045], ["M9", 169.580, 13.045], ["M9", 169.580, 17.045], ["M9", 160.580, 1.045], ["M9", 160.580, 5.045], ["M9", 160.580, 9.045], ["M9", 160.580, 13.045], ["M9", 160.580, 17.045],
-  ["M9", 205.580, 1.045], ["M9", 205.580, 5.045], ["M9", 205.580, 9.045], ["M9", 205.580, 13.045], ["M9", 205.580, 17.045], ["M9", 196.580, 1.045], ["M9", 196.580, 5.045], ["M9", 196.580, 9.045], ["M9", 196.580, 13.045], ["M9", 196.580, 17.045],
-  ["M9", 241.580, 1.045], ["M9", 241.580, 5.045], ["M9", 241.580, 9.045], ["M9", 241.580, 13.045], ["M9", 241.580, 17.045], ["M9", 232.580, 1.045], ["M9", 232.580, 5.045], ["M9", 232.580, 9.045], ["M9", 232.580, 13.045], ["M9", 232.580, 17.045],
-  ["M9", 25.580, 37.045], ["M9", 25.580, 41.045], ["M9", 25.580, 45.045], ["M9", 25.580, 49.045], ["M9", 25.580, 53.045], ["M9", 16.580, 37.045], ["M9", 16.580, 41.045], ["M9", 16.580, 45.045], ["M9", 16.580, 49.045], ["M9", 16.580, 53.045],
-  ["M9", 61.580, 37.045], ["M9", 61.580, 41.045], ["M9", 61.580, 45.045], ["M9", 61.580, 49.045], ["M9", 61.580, 53.045], ["M9", 52.580, 37.045], ["M9", 52.580, 41.045], ["M9", 52.580, 45.045], ["M9", 52.580, 49.045], ["M9", 52.580, 53.045],
-  ["M9", 97.580, 37.045], ["M9", 97.580, 41.045], ["M9", 97.580, 45.045], ["M9", 97.580, 49.045], ["M9", 97.580, 53.045], ["M9", 88.580, 37.045], ["M9", 88.580, 41.045], ["M9", 88.580, 45.045], ["M9", 88.580, 49.045], ["M9", 88.580, 53.045],
-  ["M9", 133.580, 37.045], ["M9", 133.580, 41.045], ["M9", 133.580, 45.045], ["M9", 133.580, 49.045], ["M9", 133.580, 53.045], ["M9", 124.580, 37.045], ["M9", 124.580, 41.045], ["M9", 124.580, 45.045], ["M9", 124.580, 49.045], ["M9", 124.580, 53.045],
-  ["M9", 169.580, 37.045], ["M9", 169.580, 41.045], ["M9", 169.580, 45.045], ["M9", 169.580, 49.045], ["M9", 169.580, 53.045], ["M9", 160.580, 37.045], ["M9", 160.580, 41.045], ["M9", 160.580, 45.045], ["M9", 160.580, 49.045], ["M9", 160.580, 53.045],
-  ["M9", 205.580, 37.045], ["M9", 205.580, 41.045], ["M9", 205.580, 45.045], ["M9", 205.580, 49.045], ["M9", 205.580, 53.045], ["M9", 196.580, 37.045], ["M9", 196.580, 41.045], ["M9", 196.580, 45.045], ["M9", 196.580, 49.045], ["M9", 196.580, 53.045],
-  ["M9", 241.580, 37.045], ["M9", 241.580, 41.045], ["M9", 241.580, 45.045], ["M9", 241.580, 49.045], ["M9", 241.580, 53.045], ["M9", 232.580, 37.045], ["M9", 232.580, 41.045], ["M9", 232.580, 45.045], ["M9", 232.580, 49.045], ["M9", 232.580, 53.045],
-  ["M9", 25.580, 73.045], ["M9", 25.580, 77.045], ["M9", 25.580, 81.045], ["M9", 25.580, 85.045], ["M9", 25.580, 89.045], ["M9", 16.580, 73.045], ["M9", 16.580, 77.045], ["M9", 16.580, 81.045], ["M9", 16.580, 85.045], ["M9", 16.580, 89.045],
-  ["M9", 61.580, 73.045], ["M9", 61.580, 77.045], ["M9", 61.580, 81.045], ["M9", 61.580, 85.045], ["M9", 61.580, 89.045], ["M9", 52.580, 73.045], ["M9", 52.580, 77.045], ["M9", 52.580, 81.045], ["M9", 52.580, 85.045], ["M9", 52.580, 89.045],
-  ["M9", 97.580, 73.045], ["M9", 97.580, 77.045], ["M9", 97.580, 81.045], ["M9", 97.580, 85.045], ["M9", 97.580, 89.045], ["M9", 88.580, 73.045], ["M9", 88.580, 77.045], ["M9", 88.580, 81.045], ["M9", 88.580, 85.045], ["M9", 88.580, 89.045],
-  ["M9", 133.580, 73.045], ["M9", 133.580, 77.045], ["M9", 133.580, 81.045], ["M9", 133.580, 85.045], ["M9", 133.580, 89.045], ["M9", 124.580, 73.045], ["M9", 124.580, 77.045], ["M9", 124.580, 81.045], ["M9", 124.580, 85.045], ["M9", 124.580, 89.045],
-  ["M9", 169.580, 73.045], ["M9", 169.580, 77.045], ["M9", 169.580, 81.045], ["M9", 169.580, 85.045], ["M9", 169.580, 89.045], ["M9", 160.580, 73.045], ["M9", 160.580, 77.045], ["M9", 160.580, 81.045], ["M9", 160.580, 85.045], ["M9", 160.580, 89.045],
-  ["M9", 205.580, 73.045], ["M9", 205.580, 77.045], ["M9", 205.580, 81.045], ["M9", 205.580, 85.045], ["M9", 205.580, 89.045], ["M9", 196.580, 73.045], ["M9", 196.580, 77.045], ["M9", 196.580, 81.045], ["M9", 196.580, 85.045], ["M9", 196.580, 89.045],
-  ["M9", 241.580, 73.045], ["M9", 241.580, 77.045], ["M9", 241.580, 81.045], ["M9", 241.580, 85.045], ["M9", 241.580, 89.045], ["M9", 232.580, 73.045], ["M9", 232.580, 77.045], ["M9", 232.580, 81.045], ["M9", 232.580, 85.045], ["M9", 232.580, 89.045],
-  ["M9", 25.580, 109.045], ["M9", 25.580, 113.045], ["M9", 25.580, 117.045], ["M9", 25.580, 121.045], ["M9", 25.580, 125.045], ["M9", 16.580, 109.045], ["M9", 16.580, 113.045], ["M9", 16.580, 117.045], ["M9", 16.580, 121.045], ["M9", 16.580, 125.045],
-  ["M9", 61.580, 109.045], ["M9", 61.580, 113.045], ["M9", 61.580, 117.045], ["M9", 61.580, 121.045], ["M9", 61.580, 125.045], ["M9", 52.580, 109.045], ["M9", 52.580, 113.045], ["M9", 52.580, 117.045], ["M9", 52.580, 121.045], ["M9", 52.580, 125.045],
-  ["M9", 97.580, 109.045], ["M9", 97.580, 113.045], ["M9", 97.580, 117.045], ["M9", 97.580, 121.045], ["M9", 97.580, 125.045], ["M9", 88.580, 109.045], ["M9", 88.580, 113.045], ["M9", 88.580, 117.045], ["M9", 88.580, 121.045], ["M9", 88.580, 125.045],
-  ["M9", 133.580, 109.045], ["M9", 133.580, 113.045], ["M9", 133.580, 117.045], ["M9", 133.580, 121.045], ["M9", 133.580, 125.045], ["M9", 124.580, 109.045], ["M9", 124.580, 113.045], ["M9", 124.580, 117.045], ["M9", 124.580, 121.045], ["M9", 124.580, 125.045],
-  ["M9", 169.580, 109.045], ["M9", 169.580, 113.045], ["M9", 169.580, 117.045], ["M9", 169.580, 121.045], ["M9", 169.580, 125.045], ["M9", 160.580, 109.045], ["M9", 160.580, 113.045], ["M9", 160.580, 117.045], ["M9", 160.580, 121.045], ["M9", 160.580, 125.045],
-  ["M9", 205.580, 109.045], ["M9", 205.580, 113.045], ["M9", 205.580, 117.045], ["M9", 205.580, 121.045], ["M9", 205.580, 125.045], ["M9", 196.580, 109.045], ["M9", 196.580, 113.045], ["M9", 196.580, 117.045], ["M9", 196.580, 121.045], ["M9", 196.580, 125.045],
-  ["M9", 241.580, 109.045], ["M9", 241.580, 113.045], ["M9", 241.580, 117.045], ["M9", 241.580, 121.045], ["M9", 241.580, 125.045], ["M9", 232.580, 109.045], ["M9", 232.580, 113.045], ["M9", 232.580, 117.045], ["M9", 232.580, 121.045], ["M9", 232.580, 125.045],
+  ["M9", 16.580, 15.400], ["M9", 16.580, 19.400], ["M9", 16.580, 23.400], ["M9", 16.580, 27.400], ["M9", 16.580, 31.400], ["M9", 7.580, 15.400], ["M9", 7.580, 19.400], ["M9", 7.580, 23.400], ["M9", 7.580, 27.400], ["M9", 7.580, 31.400],
+  ["M9", 52.580, 15.400], ["M9", 52.580, 19.400], ["M9", 52.580, 23.400], ["M9", 52.580, 27.400], ["M9", 52.580, 31.400], ["M9", 43.580, 15.400], ["M9", 43.580, 19.400], ["M9", 43.580, 23.400], ["M9", 43.580, 27.400], ["M9", 43.580, 31.400],
+  ["M9", 88.580, 15.400], ["M9", 88.580, 19.400], ["M9", 88.580, 23.400], ["M9", 88.580, 27.400], ["M9", 88.580, 31.400], ["M9", 79.580, 15.400], ["M9", 79.580, 19.400], ["M9", 79.580, 23.400], ["M9", 79.580, 27.400], ["M9", 79.580, 31.400],
+  ["M9", 124.580, 15.400], ["M9", 124.580, 19.400], ["M9", 124.580, 23.400], ["M9", 124.580, 27.400], ["M9", 124.580, 31.400], ["M9", 115.580, 15.400], ["M9", 115.580, 19.400], ["M9", 115.580, 23.400], ["M9", 115.580, 27.400], ["M9", 115.580, 31.400],
+  ["M9", 160.580, 15.400], ["M9", 160.580, 19.400], ["M9", 160.580, 23.400], ["M9", 160.580, 27.400], ["M9", 160.580, 31.400], ["M9", 151.580, 15.400], ["M9", 151.580, 19.400], ["M9", 151.580, 23.400], ["M9", 151.580, 27.400], ["M9", 151.580, 31.400],
+  ["M9", 196.580, 15.400], ["M9", 196.580, 19.400], ["M9", 196.580, 23.400], ["M9", 196.580, 27.400], ["M9", 196.580, 31.400], ["M9", 187.580, 15.400], ["M9", 187.580, 19.400], ["M9", 187.580, 23.400], ["M9", 187.580, 27.400], ["M9", 187.580, 31.400],
+  ["M9", 232.580, 15.400], ["M9", 232.580, 19.400], ["M9", 232.580, 23.400], ["M9", 232.580, 27.400], ["M9", 232.580, 31.400], ["M9", 223.580, 15.400], ["M9", 223.580, 19.400], ["M9", 223.580, 23.400], ["M9", 223.580, 27.400], ["M9", 223.580, 31.400],
+  ["M9", 16.580, 51.400], ["M9", 16.580, 55.400], ["M9", 16.580, 59.400], ["M9", 16.580, 63.400], ["M9", 16.580, 67.400], ["M9", 7.580, 51.400], ["M9", 7.580, 55.400], ["M9", 7.580, 59.400], ["M9", 7.580, 63.400], ["M9", 7.580, 67.400],
+  ["M9", 52.580, 51.400], ["M9", 52.580, 55.400], ["M9", 52.580, 59.400], ["M9", 52.580, 63.400], ["M9", 52.580, 67.400], ["M9", 43.580, 51.400], ["M9", 43.580, 55.400], ["M9", 43.580, 59.400], ["M9", 43.580, 63.400], ["M9", 43.580, 67.400],
+  ["M9", 88.580, 51.400], ["M9", 88.580, 55.400], ["M9", 88.580, 59.400], ["M9", 88.580, 63.400], ["M9", 88.580, 67.400], ["M9", 79.580, 51.400], ["M9", 79.580, 55.400], ["M9", 79.580, 59.400], ["M9", 79.580, 63.400], ["M9", 79.580, 67.400],
+  ["M9", 124.580, 51.400], ["M9", 124.580, 55.400], ["M9", 124.580, 59.400], ["M9", 124.580, 63.400], ["M9", 124.580, 67.400], ["M9", 115.580, 51.400], ["M9", 115.580, 55.400], ["M9", 115.580, 59.400], ["M9", 115.580, 63.400], ["M9", 115.580, 67.400],
+  ["M9", 160.580, 51.400], ["M9", 160.580, 55.400], ["M9", 160.580, 59.400], ["M9", 160.580, 63.400], ["M9", 160.580, 67.400], ["M9", 151.580, 51.400], ["M9", 151.580, 55.400], ["M9", 151.580, 59.400], ["M9", 151.580, 63.400], ["M9", 151.580, 67.400],
+  ["M9", 196.580, 51.400], ["M9", 196.580, 55.400], ["M9", 196.580, 59.400], ["M9", 196.580, 63.400], ["M9", 196.580, 67.400], ["M9", 187.580, 51.400], ["M9", 187.580, 55.400], ["M9", 187.580, 59.400], ["M9", 187.580, 63.400], ["M9", 187.580, 67.400],
+  ["M9", 232.580, 51.400], ["M9", 232.580, 55.400], ["M9", 232.580, 59.400], ["M9", 232.580, 63.400], ["M9", 232.580, 67.400], ["M9", 223.580, 51.400], ["M9", 223.580, 55.400], ["M9", 223.580, 59.400], ["M9", 223.580, 63.400], ["M9", 223.580, 67.400],
+  ["M9", 16.580, 87.400], ["M9", 16.580, 91.400], ["M9", 16.580, 95.400], ["M9", 16.580, 99.400], ["M9", 16.580, 103.400], ["M9", 7.580, 87.400], ["M9", 7.580, 91.400], ["M9", 7.580, 95.400], ["M9", 7.580, 99.400], ["M9", 7.580, 103.400],
+  ["M9", 52.580, 87.400], ["M9", 52.580, 91.400], ["M9", 52.580, 95.400], ["M9", 52.580, 99.400], ["M9", 52.580, 103.400], ["M9", 43.580, 87.400], ["M9", 43.580, 91.400], ["M9", 43.580, 95.400], ["M9", 43.580, 99.400], ["M9", 43.580, 103.400],
+  ["M9", 88.580, 87.400], ["M9", 88.580, 91.400], ["M9", 88.580, 95.400], ["M9", 88.580, 99.400], ["M9", 88.580, 103.400], ["M9", 79.580, 87.400], ["M9", 79.580, 91.400], ["M9", 79.580, 95.400], ["M9", 79.580, 99.400], ["M9", 79.580, 103.400],
+  ["M9", 124.580, 87.400], ["M9", 124.580, 91.400], ["M9", 124.580, 95.400], ["M9", 124.580, 99.400], ["M9", 124.580, 103.400], ["M9", 115.580, 87.400], ["M9", 115.580, 91.400], ["M9", 115.580, 95.400], ["M9", 115.580, 99.400], ["M9", 115.580, 103.400],
+  ["M9", 160.580, 87.400], ["M9", 160.580, 91.400], ["M9", 160.580, 95.400], ["M9", 160.580, 99.400], ["M9", 160.580, 103.400], ["M9", 151.580, 87.400], ["M9", 151.580, 91.400], ["M9", 151.580, 95.400], ["M9", 151.580, 99.400], ["M9", 151.580, 103.400],
+  ["M9", 196.580, 87.400], ["M9", 196.580, 91.400], ["M9", 196.580, 95.400], ["M9", 196.580, 99.400], ["M9", 196.580, 103.400], ["M9", 187.580, 87.400], ["M9", 187.580, 91.400], ["M9", 187.580, 95.400], ["M9", 187.580, 99.400], ["M9", 187.580, 103.400],
+  ["M9", 232.580, 87.400], ["M9", 232.580, 91.400], ["M9", 232.580, 95.400], ["M9", 232.580, 99.400], ["M9", 232.580, 103.400], ["M9", 223.580, 87.400], ["M9", 223.580, 91.400], ["M9", 223.580, 95.400], ["M9", 223.580, 99.400], ["M9", 223.580, 103.400],
 ]
 sources.VSS = [
-  ["M9", 39.080, 19.045], ["M9", 39.080, 23.045], ["M9", 39.080, 27.045], ["M9", 39.080, 31.045], ["M9", 39.080, 35.045], ["M9", 30.080, 19.045], ["M9", 30.080, 23.045], ["M9", 30.080, 27.045], ["M9", 30.080, 31.045], ["M9", 30.080, 35.045],
-  ["M9", 75.080, 19.045], ["M9", 75.080, 23.045], ["M9", 75.080, 27.045], ["M9", 75.080, 31.045], ["M9", 75.080, 35.045], ["M9", 66.080, 19.045], ["M9", 66.080, 23.045], ["M9", 66.080, 27.045], ["M9", 66.080, 31.045], ["M9", 66.080, 35.045],
-  ["M9", 111.080, 19.045], ["M9", 111.080, 23.045], ["M9", 111.080, 27.045], ["M9", 111.080, 31.045], ["M9", 111.080, 35.045], ["M9", 102.080, 19.045], ["M9", 102.080, 23.045], ["M9", 102.080, 27.045], ["M9", 102.080, 31.045], ["M9", 102.080, 35.045],
-  ["M9", 147.080, 19.045], ["M9", 147.080, 23.045], ["M9", 147.080, 27.045], ["M9", 147.080, 31.045], ["M9", 147.080, 35.045], ["M9", 138.080, 19.045], ["M9", 138.080, 23.045], ["M9", 138.080, 27.045], ["M9", 138.080, 31.045], ["M9", 138.080, 35.045],
-  ["M9", 183.080, 19.045], ["M9", 183.080, 23.045], ["M9", 183.080, 27.045], ["M9", 183.080, 31.045], ["M9", 183.080, 35.045], ["M9", 174.080, 19.045], ["M9", 174.080, 23.045], ["M9", 174.080, 27.045], ["M9", 174.080, 31.045], ["M9", 174.080, 35.045],
-  ["M9", 219.080, 19.045], ["M9", 219.080, 23.045], ["M9", 219.080, 27.045], ["M9", 219.080, 31.045], ["M9", 219.080, 35.045], ["M9", 210.080, 19.045], ["M9", 210.080, 23.045], ["M9", 210.080, 27.045], ["M9", 210.080, 31.045], ["M9", 210.080, 35.045],
-  ["M9", 39.080, 55.045], ["M9", 39.080, 59.045], ["M9", 39.080, 63.045], ["M9", 39.080, 67.045], ["M9", 39.080, 71.045], ["M9", 30.080, 55.045], ["M9", 30.080, 59.045], ["M9", 30.080, 63.045], ["M9", 30.080, 67.045], ["M9", 30.080, 71.045],
-  ["M9", 75.080, 55.045], ["M9", 75.080, 59.045], ["M9", 75.080, 63.045], ["M9", 75.080, 67.045], ["M9", 75.080, 71.045], ["M9", 66.080, 55.045], ["M9", 66.080, 59.045], ["M9", 66.080, 63.045], ["M9", 66.080, 67.045], ["M9", 66.080, 71.045],
-  ["M9", 111.080, 55.045], ["M9", 111.080, 59.045], ["M9", 111.080, 63.045], ["M9", 111.080, 67.045], ["M9", 111.080, 71.045], ["M9", 102.080, 55.045], ["M9", 102.080, 59.045], ["M9", 102.080, 63.045], ["M9", 102.080, 67.045], ["M9", 102.080, 71.045],
-  ["M9", 147.080, 55.045], ["M9", 147.080, 59.045], ["M9", 147.080, 63.045], ["M9", 147.080, 67.045], ["M9", 147.080, 71.045], ["M9", 138.080, 55.045], ["M9", 138.080, 59.045], ["M9", 138.080, 63.045], ["M9", 138.080, 67.045], ["M9", 138.080, 71.045],
-  ["M9", 183.080, 55.045], ["M9", 183.080, 59.045], ["M9", 183.080, 63.045], ["M9", 183.080, 67.045], ["M9", 183.080, 71.045], ["M9", 174.080, 55.045], ["M9", 174.080, 59.045], ["M9", 174.080, 63.045], ["M9", 174.080, 67.045], ["M9", 174.080, 71.045],
-  ["M9", 219.080, 55.045], ["M9", 219.080, 59.045], ["M9", 219.080, 63.045], ["M9", 219.080, 67.045], ["M9", 219.080, 71.045], ["M9", 210.080, 55.045], ["M9", 210.080, 59.045], ["M9", 210.080, 63.045], ["M9", 210.080, 67.045], ["M9", 210.080, 71.045],
-  ["M9", 39.080, 91.045], ["M9", 39.080, 95.045], ["M9", 39.080, 99.045], ["M9", 39.080, 103.045], ["M9", 39.080, 107.045], ["M9", 30.080, 91.045], ["M9", 30.080, 95.045], ["M9", 30.080, 99.045], ["M9", 30.080, 103.045], ["M9", 30.080, 107.045],
-  ["M9", 75.080, 91.045], ["M9", 75.080, 95.045], ["M9", 75.080, 99.045], ["M9", 75.080, 103.045], ["M9", 75.080, 107.045], ["M9", 66.080, 91.045], ["M9", 66.080, 95.045], ["M9", 66.080, 99.045], ["M9", 66.080, 103.045], ["M9", 66.080, 107.045],
-  ["M9", 111.080, 91.045], ["M9", 111.080, 95.045], ["M9", 111.080, 99.045], ["M9", 111.080, 103.045], ["M9", 111.080, 107.045], ["M9", 102.080, 91.045], ["M9", 102.080, 95.045], ["M9", 102.080, 99.045], ["M9", 102.080, 103.045], ["M9", 102.080, 107.045],
-  ["M9", 147.080, 91.045], ["M9", 147.080, 95.045], ["M9", 147.080, 99.045], ["M9", 147.080, 103.045], ["M9", 147.080, 107.045], ["M9", 138.080, 91.045], ["M9", 138.080, 95.045], ["M9", 138.080, 99.045], ["M9", 138.080, 103.045], ["M9", 138.080, 107.045],
-  ["M9", 183.080, 91.045], ["M9", 183.080, 95.045], ["M9", 183.080, 99.045], ["M9", 183.080, 103.045], ["M9", 183.080, 107.045], ["M9", 174.080, 91.045], ["M9", 174.080, 95.045], ["M9", 174.080, 99.045], ["M9", 174.080, 103.045], ["M9", 174.080, 107.045],
-  ["M9", 219.080, 91.045], ["M9", 219.080, 95.045], ["M9", 219.080, 99.045], ["M9", 219.080, 103.045], ["M9", 219.080, 107.045], ["M9", 210.080, 91.045], ["M9", 210.080, 95.045], ["M9", 210.080, 99.045], ["M9", 210.080, 103.045], ["M9", 210.080, 107.045],
+  ["M9", 30.080, 33.400], ["M9", 30.080, 37.400], ["M9", 30.080, 41.400], ["M9", 30.080, 45.400], ["M9", 30.080, 49.400], ["M9", 21.080, 33.400], ["M9", 21.080, 37.400], ["M9", 21.080, 41.400], ["M9", 21.080, 45.400], ["M9", 21.080, 49.400],
+  ["M9", 66.080, 33.400], ["M9", 66.080, 37.400], ["M9", 66.080, 41.400], ["M9", 66.080, 45.400], ["M9", 66.080, 49.400], ["M9", 57.080, 33.400], ["M9", 57.080, 37.400], ["M9", 57.080, 41.400], ["M9", 57.080, 45.400], ["M9", 57.080, 49.400],
+  ["M9", 102.080, 33.400], ["M9", 102.080, 37.400], ["M9", 102.080, 41.400], ["M9", 102.080, 45.400], ["M9", 102.080, 49.400], ["M9", 93.080, 33.400], ["M9", 93.080, 37.400], ["M9", 93.080, 41.400], ["M9", 93.080, 45.400], ["M9", 93.080, 49.400],
+  ["M9", 138.080, 33.400], ["M9", 138.080, 37.400], ["M9", 138.080, 41.400], ["M9", 138.080, 45.400], ["M9", 138.080, 49.400], ["M9", 129.080, 33.400], ["M9", 129.080, 37.400], ["M9", 129.080, 41.400], ["M9", 129.080, 45.400], ["M9", 129.080, 49.400],
+  ["M9", 174.080, 33.400], ["M9", 174.080, 37.400], ["M9", 174.080, 41.400], ["M9", 174.080, 45.400], ["M9", 174.080, 49.400], ["M9", 165.080, 33.400], ["M9", 165.080, 37.400], ["M9", 165.080, 41.400], ["M9", 165.080, 45.400], ["M9", 165.080, 49.400],
+  ["M9", 210.080, 33.400], ["M9", 210.080, 37.400], ["M9", 210.080, 41.400], ["M9", 210.080, 45.400], ["M9", 210.080, 49.400], ["M9", 201.080, 33.400], ["M9", 201.080, 37.400], ["M9", 201.080, 41.400], ["M9", 201.080, 45.400], ["M9", 201.080, 49.400],
+  ["M9", 30.080, 69.400], ["M9", 30.080, 73.400], ["M9", 30.080, 77.400], ["M9", 30.080, 81.400], ["M9", 30.080, 85.400], ["M9", 21.080, 69.400], ["M9", 21.080, 73.400], ["M9", 21.080, 77.400], ["M9", 21.080, 81.400], ["M9", 21.080, 85.400],
+  ["M9", 66.080, 69.400], ["M9", 66.080, 73.400], ["M9", 66.080, 77.400], ["M9", 66.080, 81.400], ["M9", 66.080, 85.400], ["M9", 57.080, 69.400], ["M9", 57.080, 73.400], ["M9", 57.080, 77.400], ["M9", 57.080, 81.400], ["M9", 57.080, 85.400],
+  ["M9", 102.080, 69.400], ["M9", 102.080, 73.400], ["M9", 102.080, 77.400], ["M9", 102.080, 81.400], ["M9", 102.080, 85.400], ["M9", 93.080, 69.400], ["M9", 93.080, 73.400], ["M9", 93.080, 77.400], ["M9", 93.080, 81.400], ["M9", 93.080, 85.400],
+  ["M9", 138.080, 69.400], ["M9", 138.080, 73.400], ["M9", 138.080, 77.400], ["M9", 138.080, 81.400], ["M9", 138.080, 85.400], ["M9", 129.080, 69.400], ["M9", 129.080, 73.400], ["M9", 129.080, 77.400], ["M9", 129.080, 81.400], ["M9", 129.080, 85.400],
+  ["M9", 174.080, 69.400], ["M9", 174.080, 73.400], ["M9", 174.080, 77.400], ["M9", 174.080, 81.400], ["M9", 174.080, 85.400], ["M9", 165.080, 69.400], ["M9", 165.080, 73.400], ["M9", 165.080, 77.400], ["M9", 165.080, 81.400], ["M9", 165.080, 85.400],
+  ["M9", 210.080, 69.400], ["M9", 210.080, 73.400], ["M9", 210.080, 77.400], ["M9", 210.080, 81.400], ["M9", 210.080, 85.400], ["M9", 201.080, 69.400], ["M9", 201.080, 73.400], ["M9", 201.080, 77.400], ["M9", 201.080, 81.400], ["M9", 201.080, 85.400],
 ]
 
 # ----------------------------------------------------------------------------

@@ -128,3 +128,8 @@ export HOLD_SLACK_MARGIN      = 15
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# Cells whose M1 pin access the sign-off DRC faulted and the router did not
+# (N04: two M1 spacing faults on u_ifft16/net1489 beside this cell). The
+# routing ECO moves each to the nearest free site and routes its nets again.
+export ROUTE_ECO_CELLS = u_ifft16/_09799_

@@ -35,7 +35,7 @@ RCX_PORT_MODES   = func shift
 RCX_PORT_PLACED = $$(ls -t $(RCX_PORT_RESULTS)/3_place.odb $(RCX_PORT_RESULTS)/3_3_place_gp.odb 2>/dev/null | head -n 1)
 
 .PHONY: rcx_port_synth rcx_port_floorplan rcx_port_gpl rcx_port_gplcheck rcx_port_place \
-        rcx_port_cts rcx_port_route rcx_port_final rcx_port_abstract rcx_port_early rcx_port_check
+        rcx_port_cts rcx_port_route rcx_port_route_eco rcx_port_final rcx_port_abstract rcx_port_early rcx_port_check
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -61,6 +61,14 @@ rcx_port_cts:
 
 rcx_port_route:
 	$(RCX_PORT_MAKE) route
+
+# The routed database is kept as 5_route_pre_eco.odb, so the ECO always
+# starts from the router's result and can run again.
+rcx_port_route_eco:
+	test -f $(RCX_PORT_RESULTS)/5_route_pre_eco.odb || \
+	  cp $(RCX_PORT_RESULTS)/5_route.odb $(RCX_PORT_RESULTS)/5_route_pre_eco.odb
+	$(RCX_PORT_MAKE) run RUN_SCRIPT=$(RCX_ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
+	  ROUTE_ECO_IN=$(RCX_PORT_RESULTS)/5_route_pre_eco.odb ROUTE_ECO_OUT=$(RCX_PORT_RESULTS)/5_route.odb
 
 rcx_port_final:
 	$(RCX_PORT_MAKE) finish

@@ -141,6 +141,8 @@ export HOLD_SLACK_MARGIN      = 15
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(RCX_FLOW)/weyburn_rcx/global_route.tcl
+
 # M8 and M9 carry power only.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -239,11 +239,19 @@ floorplan_check_selftest:
 # ----------------------------------------------------------------------------
 # Pictures and bumps
 # ----------------------------------------------------------------------------
+# Both levels routed, with the spare cells drawn in red
 weyburn_rcx_image:
-	cd $(RCX_ROOT) && IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_PNG=$(TOP_WORK)/placed.png \
+	mkdir -p $(TOP_WORK)/images
+	cd $(RCX_ROOT) && IMAGE_ODB=$(RCX_PORT_RESULTS)/6_final.odb IMAGE_PNG=$(TOP_WORK)/images/rcx_port.png \
+	  IMAGE_BOXES=$(TOP_WORK)/images/rcx_port.boxes IMAGE_RESOLUTION=0.08 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/weyburn_rcx/image.tcl
-	cd $(RCX_ROOT) && IMAGE_ODB=$(TOP_RESULTS)/6_final.odb IMAGE_PNG=$(TOP_WORK)/routed.png IMAGE_RESOLUTION=0.3 \
+	$(PYTHON) $(RCX_ROOT)/flow/common/mark.py $(TOP_WORK)/images/rcx_port.png $(TOP_WORK)/images/rcx_port.boxes \
+	  $(TOP_WORK)/images/rcx_port_routed.png
+	cd $(RCX_ROOT) && IMAGE_ODB=$(TOP_RESULTS)/6_final.odb IMAGE_PNG=$(TOP_WORK)/images/weyburn_rcx.png \
+	  IMAGE_BOXES=$(TOP_WORK)/images/weyburn_rcx.boxes IMAGE_RESOLUTION=0.16 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/weyburn_rcx/image.tcl
+	$(PYTHON) $(RCX_ROOT)/flow/common/mark.py $(TOP_WORK)/images/weyburn_rcx.png $(TOP_WORK)/images/weyburn_rcx.boxes \
+	  $(TOP_WORK)/images/weyburn_rcx_routed.png
 
 # Global-route usage of the crossbar strip, the port channel and the SRAM
 # field, from the database after the tree

@@ -398,9 +398,11 @@ check utilization {
   report utilization [expr {abs($flat - 54.0) <= 2.0}] \
     [format "%.1f%% (top %.0f, partitions 2 x %.0f, spares included, SRAMs %.0f um2 over core %.0f um2; 54 +/- 2)" \
       $flat $top_cells $port_cells $sram_area $core_area]
-  report cell_area [expr {$top_spares > 0 && $port_spares > 0 && $top_cells + 2 * $port_cells <= 9394.0}] \
-    [format "%.0f um2 of both levels entering placement, spares %.1f + 2 x %.1f um2 (at most 9,394)" \
-      [expr {$top_cells + 2 * $port_cells}] $top_spares $port_spares]
+  # The bound can be tightened, never loosened, which the self-test uses.
+  set area_limit [expr {min(9394.0, [setting CELL_AREA_LIMIT_UM2 9394.0])}]
+  report cell_area [expr {$top_spares > 0 && $port_spares > 0 && $top_cells + 2 * $port_cells <= $area_limit}] \
+    [format "%.0f um2 of both levels entering placement, spares %.1f + 2 x %.1f um2 (at most %.0f)" \
+      [expr {$top_cells + 2 * $port_cells}] $top_spares $port_spares $area_limit]
 
   # After placement, for information only
   if {[file exists $port_results/3_place.odb]} {

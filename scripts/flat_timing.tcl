@@ -229,9 +229,12 @@ set clocked 0
 dict for {clock pins} $arrivals {
   incr clocked [dict size $pins]
 }
-set unclocked [expr {[llength [all_registers -clock_pins]] - $clocked}]
+# Spare flops have their clock on a tie cell until a fix uses them, so they
+# are counted apart.
+set spare_pins [llength [get_pins -quiet -hierarchical spare_*/CLK]]
+set unclocked [expr {[llength [all_registers -clock_pins]] - $clocked - $spare_pins}]
 figure unclocked_register_pins $unclocked
-verdict [expr {$unclocked == 0}] clocking "$unclocked register clock pins without a clock arrival"
+verdict [expr {$unclocked == 0}] clocking "$unclocked register clock pins without a clock arrival, $spare_pins spare flops apart"
 if {![dict exists $arrivals clk_dsp]} {
   verdict 0 insertion "clk_dsp reaches no register"
   exit 2

@@ -14,480 +14,513 @@ create_clock -name pclk -period 10000.0000 [get_ports {pclk}]
 set_clock_uncertainty -setup 28.0000 pclk
 set_clock_uncertainty -hold 8.0000 pclk
 set_propagated_clock [get_clocks {pclk}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[0]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[10]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[10]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[11]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[11]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[1]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[2]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[3]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[4]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[5]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[6]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[7]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[8]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[8]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[9]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[9]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_penable}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_penable}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_psel}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_psel}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[0]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[10]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[11]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[12]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[13]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[14]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[15]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[16]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[17]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[18]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[19]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[1]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[20]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[21]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[22]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[23]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[24]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[25]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[26]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[27]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[28]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[29]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[2]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[30]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[31]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[3]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[4]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[5]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[6]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[7]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[8]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[9]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwrite}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwrite}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {play_start}]
-set_input_delay 510.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {play_start}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {presetn}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {presetn}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {rst_dsp_n}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {rst_dsp_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[16]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[17]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[18]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[19]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[20]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[21]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[22]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[23]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[24]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[25]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[26]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[27]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[28]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[29]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[30]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[31]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[32]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[32]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[33]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[33]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[34]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[34]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[35]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[35]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[36]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[36]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[37]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[37]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[38]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[38]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[39]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[39]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[40]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[40]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[41]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[41]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[42]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[42]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[43]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[43]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[44]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[44]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[45]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[45]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[46]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[46]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[47]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[47]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[48]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[48]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[49]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[49]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[50]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[50]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[51]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[51]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[52]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[52]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[53]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[53]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[54]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[54]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[55]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[55]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[56]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[56]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[57]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[57]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[58]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[58]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[59]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[59]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[60]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[60]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[61]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[61]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[62]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[62]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[63]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[63]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdest[0]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdest[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdest[1]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdest[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdest[2]}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdest[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[0]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[10]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[11]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[12]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[13]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[14]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[15]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[16]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[17]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[18]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[19]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[1]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[20]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[21]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[22]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[23]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[24]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[25]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[26]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[27]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[28]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[29]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[2]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[30]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[31]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[3]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[4]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[5]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[6]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[7]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[8]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[9]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pready}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pready}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pslverr}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pslverr}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[0]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[10]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[11]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[12]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[13]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[1]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[2]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[3]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[4]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[5]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[6]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[7]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[8]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[9]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[0]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[10]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[11]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[12]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[13]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[1]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[2]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[3]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[4]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[5]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[6]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[7]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[8]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[9]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_valid}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[0]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[10]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[11]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[12]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[13]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[1]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[2]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[3]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[4]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[5]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[6]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[7]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[8]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[9]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[0]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[10]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[11]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[12]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[13]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[1]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[2]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[3]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[4]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[5]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[6]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[7]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[8]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[9]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_valid}]
-set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[0]}]
-set_output_delay 380.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[1]}]
-set_output_delay 380.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[2]}]
-set_output_delay 380.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[3]}]
-set_output_delay 380.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[4]}]
-set_output_delay 380.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[5]}]
-set_output_delay 380.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[6]}]
-set_output_delay 380.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[7]}]
-set_output_delay 380.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[12]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/u_armed_sync/data_out$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[0]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[10]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[10]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[11]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[11]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[1]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[2]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[3]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[4]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[5]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[6]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[7]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[8]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[8]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[9]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_paddr[9]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_penable}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_penable}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_psel}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_psel}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[0]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[10]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[11]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[12]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[13]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[14]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[15]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[16]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[17]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[18]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[19]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[1]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[20]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[21]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[22]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[23]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[24]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[25]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[26]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[27]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[28]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[29]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[2]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[30]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[31]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[3]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[4]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[5]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[6]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[7]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[8]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[9]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwrite}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pwrite}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {play_start}]
+set_input_delay 510.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {play_start}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {presetn}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {presetn}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {rst_dsp_n}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {rst_dsp_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[16]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[17]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[18]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[19]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[20]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[21]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[22]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[23]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[24]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[25]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[26]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[27]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[28]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[29]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[30]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[31]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[32]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[32]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[33]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[33]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[34]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[34]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[35]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[35]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[36]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[36]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[37]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[37]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[38]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[38]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[39]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[39]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[40]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[40]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[41]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[41]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[42]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[42]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[43]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[43]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[44]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[44]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[45]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[45]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[46]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[46]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[47]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[47]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[48]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[48]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[49]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[49]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[50]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[50]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[51]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[51]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[52]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[52]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[53]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[53]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[54]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[54]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[55]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[55]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[56]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[56]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[57]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[57]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[58]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[58]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[59]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[59]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[60]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[60]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[61]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[61]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[62]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[62]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[63]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[63]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdest[0]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdest[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdest[1]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdest[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdest[2]}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tdest[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[0]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[10]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[11]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[12]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[13]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[14]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[15]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[16]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[17]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[18]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[19]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[1]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[20]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[21]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[22]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[23]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[24]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[25]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[26]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[27]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[28]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[29]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[2]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[30]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[31]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[3]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[4]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[5]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[6]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[7]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[8]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[9]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_prdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pready}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pready}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pslverr}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {apb_pslverr}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[0]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[10]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[11]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[12]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[13]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[1]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[2]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[3]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[4]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[5]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[6]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[7]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[8]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[9]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_i[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[0]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[10]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[11]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[12]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[13]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[1]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[2]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[3]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[4]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[5]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[6]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[7]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[8]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[9]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_q[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_valid}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac0_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[0]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[10]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[11]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[12]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[13]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[1]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[2]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[3]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[4]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[5]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[6]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[7]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[8]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[9]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_i[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[0]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[10]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[11]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[12]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[13]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[1]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[2]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[3]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[4]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[5]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[6]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[7]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[8]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[9]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_q[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_valid}]
+set_output_delay 470.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {dac1_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[0]}]
+set_output_delay 380.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[1]}]
+set_output_delay 380.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[2]}]
+set_output_delay 380.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[3]}]
+set_output_delay 380.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[4]}]
+set_output_delay 380.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[5]}]
+set_output_delay 380.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[6]}]
+set_output_delay 380.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[7]}]
+set_output_delay 380.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {fifo_below_half[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 420.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dsp}] -min -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_sequencer/frame_index[6]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_regs/g_band[4].u_underflow_sync/data_out$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
+set_max_delay -ignore_clock_latency\
+    -from [list [get_cells {u_sequencer/frame_hold[0]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[10]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[11]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[12]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[13]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[14]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[15]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[1]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[2]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[3]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[4]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[5]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[6]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[7]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[8]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[9]$_DFF_P_}]]\
+    -to [list [get_cells {u_regs/frame_value[0]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[10]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[11]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[12]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[13]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[14]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[15]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[1]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[2]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[3]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[4]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[5]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[6]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[7]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[8]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[9]$_SDFF_PN0_}]] 940.9999
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_regs/g_port[0].gain[0]$_DFF_P_}]\
            [get_cells {u_regs/g_port[0].gain[10]$_DFF_P_}]\
@@ -1275,6 +1308,24 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_regs/apb_prdata[9]$_SDFFE_PN0P_}]\
            [get_cells {u_regs/apb_pslverr$_SDFFE_PN0P_}]\
            [get_cells {u_regs/commit_request$_SDFFE_PN0P_}]\
+           [get_cells {u_regs/frame_request$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_valid$_SDFFE_PN0P_}]\
+           [get_cells {u_regs/frame_value[0]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[10]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[11]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[12]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[13]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[14]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[15]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[1]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[2]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[3]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[4]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[5]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[6]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[7]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[8]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[9]$_SDFF_PN0_}]\
            [get_cells {u_regs/g_band[0].u_align_lost_sync/data_out$_DFF_P_}]\
            [get_cells {u_regs/g_band[0].u_align_lost_sync/sync_stage1$_DFF_P_}]\
            [get_cells {u_regs/g_band[0].u_underflow_sync/data_out$_DFF_P_}]\
@@ -1690,10 +1741,13 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_regs/u_dsp_reset_sync/sync_stage1$_DFF_P_}]\
            [get_cells {u_regs/u_flush_refused_sync/data_out$_DFF_P_}]\
            [get_cells {u_regs/u_flush_refused_sync/sync_stage1$_DFF_P_}]\
+           [get_cells {u_regs/u_frame_acknowledge_sync/data_out$_DFF_P_}]\
+           [get_cells {u_regs/u_frame_acknowledge_sync/sync_stage1$_DFF_P_}]\
            [get_cells {u_regs/u_running_sync/data_out$_DFF_P_}]\
            [get_cells {u_regs/u_running_sync/sync_stage1$_DFF_P_}]]\
     -to [list [get_cells {u_config_sync/u_request_sync/sync_stage1$_DFF_P_}]\
-           [get_cells {u_dsp_reset_sync/u_sync_stage1}]] 940.9999
+           [get_cells {u_dsp_reset_sync/u_sync_stage1}]\
+           [get_cells {u_sequencer/u_frame_request_sync/sync_stage1$_DFF_P_}]] 940.9999
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {dac0_i[0]$_SDFF_PN0_}]\
            [get_cells {dac0_i[10]$_SDFF_PN0_}]\
@@ -4298,10 +4352,27 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_sequencer/edge_strobe$_SDFF_PN0_}]\
            [get_cells {u_sequencer/flush_record$_SDFFE_PN0N_}]\
            [get_cells {u_sequencer/flush_refused$_SDFFE_PN0N_}]\
+           [get_cells {u_sequencer/frame_acknowledge$_SDFF_PN0_}]\
            [get_cells {u_sequencer/frame_cycle[0]$_SDFF_PP0_}]\
            [get_cells {u_sequencer/frame_cycle[1]$_SDFF_PP0_}]\
            [get_cells {u_sequencer/frame_cycle[2]$_SDFF_PP0_}]\
            [get_cells {u_sequencer/frame_cycle[3]$_SDFF_PP0_}]\
+           [get_cells {u_sequencer/frame_hold[0]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[10]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[11]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[12]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[13]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[14]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[15]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[1]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[2]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[3]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[4]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[5]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[6]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[7]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[8]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[9]$_DFF_P_}]\
            [get_cells {u_sequencer/frame_index[0]$_SDFFE_PP0P_}]\
            [get_cells {u_sequencer/frame_index[10]$_SDFFE_PP0P_}]\
            [get_cells {u_sequencer/frame_index[11]$_SDFFE_PP0P_}]\
@@ -4368,6 +4439,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_sequencer/start_pending$_SDFF_PN0_}]\
            [get_cells {u_sequencer/start_q$_SDFF_PN0_}]\
            [get_cells {u_sequencer/start_record$_SDFFE_PN0N_}]\
+           [get_cells {u_sequencer/u_frame_request_sync/data_out$_DFF_P_}]\
+           [get_cells {u_sequencer/u_frame_request_sync/sync_stage1$_DFF_P_}]\
            [get_cells {u_sequencer/write_slot$_SDFF_PN1_}]\
            [get_cells {u_sequencer/xbar_capture$_SDFF_PN0_}]\
            [get_cells {u_sequencer/xbar_select$_SDFF_PN0_}]\
@@ -4637,69 +4710,69 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_xbar/band_held[99]$_DFF_P_}]\
            [get_cells {u_xbar/band_held[9]$_DFF_P_}]\
            [get_cells {u_xbar/band_onehot[0][0]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[0][10]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[0][11]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[0][12]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[0][13]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[0][14]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[0][15]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[0][16]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[0][17]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[0][18]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[0][19]$_SDFF_PP0_}]\
            [get_cells {u_xbar/band_onehot[0][1]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[0][20]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[0][21]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[0][22]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[0][23]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[0][24]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[0][25]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[0][26]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[0][27]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[0][28]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[0][29]$_SDFF_PN0_}]\
            [get_cells {u_xbar/band_onehot[0][2]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[0][30]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[0][31]$_SDFF_PN0_}]\
            [get_cells {u_xbar/band_onehot[0][3]$_SDFF_PP0_}]\
            [get_cells {u_xbar/band_onehot[0][4]$_SDFF_PN0_}]\
            [get_cells {u_xbar/band_onehot[0][5]$_SDFF_PN0_}]\
            [get_cells {u_xbar/band_onehot[0][6]$_SDFF_PN0_}]\
            [get_cells {u_xbar/band_onehot[0][7]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[0][8]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[0][9]$_SDFF_PP0_}]\
            [get_cells {u_xbar/band_onehot[1][0]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[1][10]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[1][11]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[1][12]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[1][13]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[1][14]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[1][15]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[1][16]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[1][17]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[1][18]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[1][19]$_SDFF_PP0_}]\
            [get_cells {u_xbar/band_onehot[1][1]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[1][20]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[1][21]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[1][22]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[1][23]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[1][24]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[1][25]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[1][26]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[1][27]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[1][28]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[1][29]$_SDFF_PN0_}]\
            [get_cells {u_xbar/band_onehot[1][2]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[1][30]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[1][31]$_SDFF_PN0_}]\
            [get_cells {u_xbar/band_onehot[1][3]$_SDFF_PP0_}]\
            [get_cells {u_xbar/band_onehot[1][4]$_SDFF_PN0_}]\
            [get_cells {u_xbar/band_onehot[1][5]$_SDFF_PN0_}]\
            [get_cells {u_xbar/band_onehot[1][6]$_SDFF_PN0_}]\
            [get_cells {u_xbar/band_onehot[1][7]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[2][0]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[2][1]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[2][2]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[2][3]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[2][4]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[2][5]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[2][6]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[2][7]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[3][0]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[3][1]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[3][2]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[3][3]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[3][4]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[3][5]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[3][6]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[3][7]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[4][0]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[4][1]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[4][2]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[4][3]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[4][4]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[4][5]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[4][6]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[4][7]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[5][0]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[5][1]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[5][2]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[5][3]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[5][4]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[5][5]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[5][6]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[5][7]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[6][0]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[6][1]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[6][2]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[6][3]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[6][4]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[6][5]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[6][6]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[6][7]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[7][0]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[7][1]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[7][2]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[7][3]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[7][4]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[7][5]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[7][6]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[7][7]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[1][8]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[1][9]$_SDFF_PP0_}]\
            [get_cells {u_xbar/g_slot[0].sample[0]$_SDFF_PN0_}]\
            [get_cells {u_xbar/g_slot[0].sample[10]$_SDFF_PN0_}]\
            [get_cells {u_xbar/g_slot[0].sample[11]$_SDFF_PN0_}]\
@@ -4977,7 +5050,41 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_regs/u_armed_sync/sync_stage1$_DFF_P_}]\
            [get_cells {u_regs/u_dsp_reset_sync/sync_stage1$_DFF_P_}]\
            [get_cells {u_regs/u_flush_refused_sync/sync_stage1$_DFF_P_}]\
+           [get_cells {u_regs/u_frame_acknowledge_sync/sync_stage1$_DFF_P_}]\
            [get_cells {u_regs/u_running_sync/sync_stage1$_DFF_P_}]] 940.9999
+set_false_path -hold\
+    -from [list [get_cells {u_sequencer/frame_hold[0]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[10]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[11]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[12]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[13]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[14]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[15]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[1]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[2]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[3]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[4]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[5]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[6]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[7]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[8]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[9]$_DFF_P_}]]\
+    -to [list [get_cells {u_regs/frame_value[0]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[10]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[11]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[12]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[13]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[14]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[15]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[1]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[2]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[3]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[4]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[5]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[6]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[7]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[8]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[9]$_SDFF_PN0_}]]
 set_false_path -hold\
     -from [list [get_cells {u_regs/g_port[0].gain[0]$_DFF_P_}]\
            [get_cells {u_regs/g_port[0].gain[10]$_DFF_P_}]\
@@ -5765,6 +5872,24 @@ set_false_path -hold\
            [get_cells {u_regs/apb_prdata[9]$_SDFFE_PN0P_}]\
            [get_cells {u_regs/apb_pslverr$_SDFFE_PN0P_}]\
            [get_cells {u_regs/commit_request$_SDFFE_PN0P_}]\
+           [get_cells {u_regs/frame_request$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_valid$_SDFFE_PN0P_}]\
+           [get_cells {u_regs/frame_value[0]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[10]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[11]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[12]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[13]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[14]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[15]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[1]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[2]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[3]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[4]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[5]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[6]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[7]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[8]$_SDFF_PN0_}]\
+           [get_cells {u_regs/frame_value[9]$_SDFF_PN0_}]\
            [get_cells {u_regs/g_band[0].u_align_lost_sync/data_out$_DFF_P_}]\
            [get_cells {u_regs/g_band[0].u_align_lost_sync/sync_stage1$_DFF_P_}]\
            [get_cells {u_regs/g_band[0].u_underflow_sync/data_out$_DFF_P_}]\
@@ -6180,10 +6305,13 @@ set_false_path -hold\
            [get_cells {u_regs/u_dsp_reset_sync/sync_stage1$_DFF_P_}]\
            [get_cells {u_regs/u_flush_refused_sync/data_out$_DFF_P_}]\
            [get_cells {u_regs/u_flush_refused_sync/sync_stage1$_DFF_P_}]\
+           [get_cells {u_regs/u_frame_acknowledge_sync/data_out$_DFF_P_}]\
+           [get_cells {u_regs/u_frame_acknowledge_sync/sync_stage1$_DFF_P_}]\
            [get_cells {u_regs/u_running_sync/data_out$_DFF_P_}]\
            [get_cells {u_regs/u_running_sync/sync_stage1$_DFF_P_}]]\
     -to [list [get_cells {u_config_sync/u_request_sync/sync_stage1$_DFF_P_}]\
-           [get_cells {u_dsp_reset_sync/u_sync_stage1}]]
+           [get_cells {u_dsp_reset_sync/u_sync_stage1}]\
+           [get_cells {u_sequencer/u_frame_request_sync/sync_stage1$_DFF_P_}]]
 set_false_path -hold\
     -from [list [get_cells {dac0_i[0]$_SDFF_PN0_}]\
            [get_cells {dac0_i[10]$_SDFF_PN0_}]\
@@ -8788,10 +8916,27 @@ set_false_path -hold\
            [get_cells {u_sequencer/edge_strobe$_SDFF_PN0_}]\
            [get_cells {u_sequencer/flush_record$_SDFFE_PN0N_}]\
            [get_cells {u_sequencer/flush_refused$_SDFFE_PN0N_}]\
+           [get_cells {u_sequencer/frame_acknowledge$_SDFF_PN0_}]\
            [get_cells {u_sequencer/frame_cycle[0]$_SDFF_PP0_}]\
            [get_cells {u_sequencer/frame_cycle[1]$_SDFF_PP0_}]\
            [get_cells {u_sequencer/frame_cycle[2]$_SDFF_PP0_}]\
            [get_cells {u_sequencer/frame_cycle[3]$_SDFF_PP0_}]\
+           [get_cells {u_sequencer/frame_hold[0]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[10]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[11]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[12]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[13]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[14]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[15]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[1]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[2]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[3]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[4]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[5]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[6]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[7]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[8]$_DFF_P_}]\
+           [get_cells {u_sequencer/frame_hold[9]$_DFF_P_}]\
            [get_cells {u_sequencer/frame_index[0]$_SDFFE_PP0P_}]\
            [get_cells {u_sequencer/frame_index[10]$_SDFFE_PP0P_}]\
            [get_cells {u_sequencer/frame_index[11]$_SDFFE_PP0P_}]\
@@ -8858,6 +9003,8 @@ set_false_path -hold\
            [get_cells {u_sequencer/start_pending$_SDFF_PN0_}]\
            [get_cells {u_sequencer/start_q$_SDFF_PN0_}]\
            [get_cells {u_sequencer/start_record$_SDFFE_PN0N_}]\
+           [get_cells {u_sequencer/u_frame_request_sync/data_out$_DFF_P_}]\
+           [get_cells {u_sequencer/u_frame_request_sync/sync_stage1$_DFF_P_}]\
            [get_cells {u_sequencer/write_slot$_SDFF_PN1_}]\
            [get_cells {u_sequencer/xbar_capture$_SDFF_PN0_}]\
            [get_cells {u_sequencer/xbar_select$_SDFF_PN0_}]\
@@ -9127,69 +9274,69 @@ set_false_path -hold\
            [get_cells {u_xbar/band_held[99]$_DFF_P_}]\
            [get_cells {u_xbar/band_held[9]$_DFF_P_}]\
            [get_cells {u_xbar/band_onehot[0][0]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[0][10]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[0][11]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[0][12]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[0][13]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[0][14]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[0][15]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[0][16]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[0][17]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[0][18]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[0][19]$_SDFF_PP0_}]\
            [get_cells {u_xbar/band_onehot[0][1]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[0][20]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[0][21]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[0][22]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[0][23]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[0][24]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[0][25]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[0][26]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[0][27]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[0][28]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[0][29]$_SDFF_PN0_}]\
            [get_cells {u_xbar/band_onehot[0][2]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[0][30]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[0][31]$_SDFF_PN0_}]\
            [get_cells {u_xbar/band_onehot[0][3]$_SDFF_PP0_}]\
            [get_cells {u_xbar/band_onehot[0][4]$_SDFF_PN0_}]\
            [get_cells {u_xbar/band_onehot[0][5]$_SDFF_PN0_}]\
            [get_cells {u_xbar/band_onehot[0][6]$_SDFF_PN0_}]\
            [get_cells {u_xbar/band_onehot[0][7]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[0][8]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[0][9]$_SDFF_PP0_}]\
            [get_cells {u_xbar/band_onehot[1][0]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[1][10]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[1][11]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[1][12]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[1][13]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[1][14]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[1][15]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[1][16]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[1][17]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[1][18]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[1][19]$_SDFF_PP0_}]\
            [get_cells {u_xbar/band_onehot[1][1]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[1][20]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[1][21]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[1][22]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[1][23]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[1][24]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[1][25]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[1][26]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[1][27]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[1][28]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[1][29]$_SDFF_PN0_}]\
            [get_cells {u_xbar/band_onehot[1][2]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[1][30]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[1][31]$_SDFF_PN0_}]\
            [get_cells {u_xbar/band_onehot[1][3]$_SDFF_PP0_}]\
            [get_cells {u_xbar/band_onehot[1][4]$_SDFF_PN0_}]\
            [get_cells {u_xbar/band_onehot[1][5]$_SDFF_PN0_}]\
            [get_cells {u_xbar/band_onehot[1][6]$_SDFF_PN0_}]\
            [get_cells {u_xbar/band_onehot[1][7]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[2][0]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[2][1]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[2][2]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[2][3]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[2][4]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[2][5]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[2][6]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[2][7]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[3][0]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[3][1]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[3][2]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[3][3]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[3][4]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[3][5]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[3][6]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[3][7]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[4][0]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[4][1]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[4][2]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[4][3]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[4][4]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[4][5]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[4][6]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[4][7]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[5][0]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[5][1]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[5][2]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[5][3]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[5][4]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[5][5]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[5][6]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[5][7]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[6][0]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[6][1]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[6][2]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[6][3]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[6][4]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[6][5]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[6][6]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[6][7]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[7][0]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[7][1]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[7][2]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[7][3]$_SDFF_PP0_}]\
-           [get_cells {u_xbar/band_onehot[7][4]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[7][5]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[7][6]$_SDFF_PN0_}]\
-           [get_cells {u_xbar/band_onehot[7][7]$_SDFF_PN0_}]\
+           [get_cells {u_xbar/band_onehot[1][8]$_SDFF_PP0_}]\
+           [get_cells {u_xbar/band_onehot[1][9]$_SDFF_PP0_}]\
            [get_cells {u_xbar/g_slot[0].sample[0]$_SDFF_PN0_}]\
            [get_cells {u_xbar/g_slot[0].sample[10]$_SDFF_PN0_}]\
            [get_cells {u_xbar/g_slot[0].sample[11]$_SDFF_PN0_}]\
@@ -9467,6 +9614,7 @@ set_false_path -hold\
            [get_cells {u_regs/u_armed_sync/sync_stage1$_DFF_P_}]\
            [get_cells {u_regs/u_dsp_reset_sync/sync_stage1$_DFF_P_}]\
            [get_cells {u_regs/u_flush_refused_sync/sync_stage1$_DFF_P_}]\
+           [get_cells {u_regs/u_frame_acknowledge_sync/sync_stage1$_DFF_P_}]\
            [get_cells {u_regs/u_running_sync/sync_stage1$_DFF_P_}]]
 ###############################################################################
 # Environment

@@ -175,6 +175,10 @@ PORT_CHECK   = $(RCX_PORT_MAKE) run RUN_SCRIPT=$(RCX_ROOT)/flow/common/check_pla
 
 floorplan_check_selftest:
 	mkdir -p $(SELFTEST)
+	@echo "== area bound below the cells entering placement, floorplan check"
+	cd $(RCX_ROOT) && ! TOP_RESULTS=$(TOP_RESULTS) PORT_RESULTS=$(RCX_PORT_RESULTS) PLACED_ODB=$(TOP_PLACED) \
+	  CELL_AREA_LIMIT_UM2=9000 openroad -exit -no_init scripts/check_floorplan.tcl > $(SELFTEST)/cell_area.log
+	grep "^FAIL  cell_area" $(SELFTEST)/cell_area.log
 	@echo "== SRAM turned R90, floorplan check"
 	cd $(RCX_ROOT) && PLACED_ODB=$(TOP_PLACED) FAULT_ODB=$(SELFTEST)/sram_r90.odb \
 	  openroad -exit -no_init tests/cases/floorplan_sram_r90.tcl

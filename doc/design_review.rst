@@ -247,3 +247,27 @@ B5     15% below 11,052 um2 is 9,394 um2, so an area of       low       The limi
        15%. A1 alone is given as 3,451 um2, while 4,152.8               synthesis run.                                         placement of release 2.0
        less 709 is 3,443.8 um2.                                                                                                (runs/)
 =====  =====================================================  ========  =====================================================  ==========================
+
+5. Results of the area plan on the layout
+=========================================
+
+The findings of section 4 were checked on the first full pass of release
+2.0, runs N04 (partition) and N05 (top). Their results are listed below.
+The top's own sign-off run was not complete when these were written.
+
+=====  =========================================================================
+Id     Result
+=====  =========================================================================
+B1     The slot_freq pins carry their own 250 ps budget. The partition's
+       sign-off run passes sdc, slack and clocks at +55.3 ps of setup at SS,
+       and flat timing of both levels reads +26.9 ps at SS.
+B2     The swap takes the rule from the mapped netlist and keeps 1,751 plain
+       flops per partition. The scan flush passes on all nine chains of the
+       routed netlists with each stage's inversion from the netlist.
+B3     At the top no flop qualifies, since the 28 that share a leader's
+       clock net are synchronizer stages, which stay off the chains.
+B4     The clk_dsp chains hold 1,320 to 1,355 flops in the partitions and
+       1,631 at the top, 19.1% below the longest at most.
+B5     The cells entering placement are 9,192 um2 with the spares, under the
+       9,394 um2 bound (floorplan check on N05).
+=====  =========================================================================

@@ -52,6 +52,11 @@ E07    ECO 1 top    whole sign-off   eco 8a4073e   +191.4     0          +4.6   
 E08    ECO 1 top    whole sign-off   eco 621ce9e   +191.5     0          +6.5     0         0    2,622      +507
 C06    ECO 1 top    make eco, clone  eco 621ce9e   as E08     0          as E08   0         0    as E08     as E08
 C07    both, ECO 1  make signoff     be51189       as E08     0          as E08     0         0    as E08     as E08
+N01    both         synthesis        6dacf33       n/a        n/a        n/a      n/a       n/a  4,152.8    30,469
+N02    rcx_port     detailed place   c28044c       +43.8      0          n/a      n/a       n/a  3,443.3    28,808
+N03    rcx_port     synthesis        A2 to A4      n/a        n/a        n/a      n/a       n/a  3,418.1    29,047
+N04    rcx_port     whole sign-off   b66e961       +55.3      0          +10.1    0         0    3,761      28,586
+N05    weyburn_rcx  finish, flat     b66e961       +26.9      0          +10.3    0         0    2,001      n/a
 =====  ===========  ===============  ============  =========  =========  =======  ========  ===  =========  =======
 
 Area and cells are synthesized figures for P01 and P02 and placed figures
@@ -63,7 +68,13 @@ placement, routed again from the clock tree. The RTL commit is that of the
 synthesized netlist; be51189, the frozen RTL, differs from it only in
 assertions, which are not synthesized, and signoff's rtl check compares the
 final netlists with it. The ECO runs (E) name the commit of their flow,
-start from T14, and give their cells as the count added to it.
+start from T14, and give their cells as the count added to it. The N
+runs are release 2.0: N01 to N03 give synthesized area and cells of the
+partition, N02 the best of its mapping trials and its placed slack with
+ideal clocks, N04 signoff's figures on the routed partition after its
+routing ECO, and N05 flat timing of both levels and the top's area as it
+enters placement, spares included. N04's DRC column is after the ECO;
+before it the sign-off DRC found two M1 spacing faults.
 
 The records are:
 
@@ -88,3 +99,5 @@ The records are:
 * E08, ECO 1 with its new clock leaves on a branch whose released registers have slack to spare, its sign-off with RECORD=1, the own checks and the release run (e08_eco1.rst, e08_signoff_weyburn_rcx_eco1.txt, e08_own_checks.txt, release_1_1.txt, eco1_routed.png)
 * C06, ``make eco`` of bfdab10 in the clone of C05 on that clone's own release 1.0 databases, and ``scripts/signoff_eco1.sh`` there at ab90294, with SIGNOFF PASS (e08_eco1.rst, section 3, c06_eco_signoff.txt)
 * C07, ``make signoff`` as one piece in a clean clone of 8f62b44: P07, T14 and E08 rebuilt byte for byte, SIGNOFF PASS at rcx_port, weyburn_rcx and the ECO configuration, every own check passing on both top databases, 3 h 23 min on 8 threads (c07_make_signoff.txt)
+* N01 to N03, release 2.0 area measured and recovered in synthesis (n01_n03_area.rst)
+* N04 and N05, release 2.0 first full pass of both levels (n04_n05_first_pass.rst)

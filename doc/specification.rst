@@ -756,20 +756,19 @@ because ABC folds the encoder into every row. TAPS below 3 is excluded.
 ----------------------------
 
 The budget is listed below in um2, after the scan swap, with the spare
-cells at about 1% of each level.
+cells at about 1% of each level, beside the figures measured on the first
+full pass (runs N04 and N05).
 
-=======================  =========  ===========  =========================
-Item                     Release    Release 2.0  Note
-                         1.0        plan
-=======================  =========  ===========  =========================
-rcx_port (each)          4,460      3,570        A1, A2, A3, A5
-Top level                2,132      1,976        A1
-Spare cells              0          95           1% of each level
-Both levels              11,052     9,210        partition counted twice,
-                                                 limit 9,394
-Eight SRAMs              5,618      5,618
-=======================  =========  ===========  =========================
+=======================  =========  ===========  ==========  ==================
+Item                     Release    Release 2.0  Measured    Note
+                         1.0        plan         (N05)
+=======================  =========  ===========  ==========  ==================
+rcx_port (each)          4,460      3,570        3,559       A1, A2, A3, A5
+Top level                2,132      1,976        1,980       A1
+Spare cells              0          95           94          about 1% a level
+Both levels              11,052     9,210        9,192       limit 9,394
+Eight SRAMs              5,618      5,618        5,618
+=======================  =========  ===========  ==========  ==================
 
 The die is again a 2:1 rectangle with a 1.08 um core margin, at 54%
-starting utilization of these cells and the SRAMs. Its figures follow once
-the synthesized area is measured, in section 12.
+starting utilization of these cells and the SRAMs (section 12).

@@ -11,14 +11,17 @@ threads=${CI_THREADS:-8}
 mkdir -p build/ci
 rm -f build/ci/*.result
 
-# The function checks and the flow run side by side. Synthesis is mostly a
-# single thread, so the flow takes three of the threads and the top's bench,
-# whose mutant runs spread well, takes the rest. The partition's bench and
-# the unit benches follow the flow on its threads, since the top's bench is
-# the longest step.
-flow_threads=3
-bench_threads=$((threads - flow_threads))
+# Three groups run side by side within the threads: the top's bench with
+# its mutants, which spread well, the partition's bench with the unit
+# benches, and the flow, whose synthesis is mostly a single thread. In a
+# clean clone of 74dac9b the top's bench took 23 minutes, the partition's
+# 20 and the flow 14.
+bench_threads=$((threads / 2))
 [ "$bench_threads" -ge 1 ] || bench_threads=1
+port_threads=$(((threads - bench_threads) / 2))
+[ "$port_threads" -ge 1 ] || port_threads=1
+flow_threads=$((threads - bench_threads - port_threads))
+[ "$flow_threads" -ge 1 ] || flow_threads=1
 
 step() {
   local name=$1
@@ -49,8 +52,7 @@ function_checks() {
 }
 
 # ----------------------------------------------------------------------------
-# Partition through global placement, the top on its views, then the
-# partition's bench and the unit benches
+# Partition through global placement, then the top on its views
 # ----------------------------------------------------------------------------
 flow_checks() {
   step port_gpl      make rcx_port_gpl RCX_PORT_THREADS="$flow_threads"
@@ -75,8 +77,13 @@ flow_checks() {
       exit 1
     fi
     grep -E "FAIL +(port_clock_gates|flops_gated)" build/ci/targets_bad.txt'
+}
 
-  step bench_port    signoff run signoff/rcx_port.toml --only lock,design,bench,coverage -j "$flow_threads" --out build/ci/signoff_port
+# ----------------------------------------------------------------------------
+# Partition bench and unit benches
+# ----------------------------------------------------------------------------
+port_checks() {
+  step bench_port    signoff run signoff/rcx_port.toml --only lock,design,bench,coverage -j "$port_threads" --out build/ci/signoff_port
   step unit_port     python3 tests/unit/port/run.py
   step unit_top      bash tests/unit/top/run.sh
 }
@@ -84,9 +91,11 @@ flow_checks() {
 start=$SECONDS
 function_checks &
 function_pid=$!
+port_checks &
+port_pid=$!
 flow_checks &
 flow_pid=$!
-wait "$function_pid" "$flow_pid"
+wait "$function_pid" "$port_pid" "$flow_pid"
 
 passed=$(cat build/ci/*.result | grep -c '^PASS')
 failed=$(cat build/ci/*.result | grep -c '^FAIL')

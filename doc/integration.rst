@@ -325,29 +325,29 @@ other section refers to this one.
 =========================================  ==============================  ======
 Figure                                     Value                           Source
 =========================================  ==============================  ======
-Die outline                                252.18 x 126.09 um (2:1)        T12
-Core, 1.08 um margin on each side          250.02 x 123.93 um              T12
-Flat starting utilization                  53.8%                           T12
-Partition outline (u_port0, u_port1)       139.05 x 59.40 um               P07
+Die outline                                237.60 x 118.80 um (2:1)        N05
+Core, 1.08 um margin on each side          235.44 x 116.64 um              N05
+Flat starting utilization                  53.9%                           N05
+Partition outline (u_port0, u_port1)       124.47 x 55.62 um               N04
 ``clk_dsp`` pin, south edge, M5            x = 5.004 um                    10.1
 ``rst_dsp_n`` pin, south edge, M5          x = 5.484 um                    10.1
 Other south pins                           x = 5.964 to 101.224 um         10.1
-DAC port 0 pins, east edge                 y = 63.045 to 126.09 um         10.1
-DAC port 1 pins, east edge                 y = 0 to 63.045 um              10.1
-clk_dsp insertion, SS, mean and latest     235.5 ps, 259.1 ps              C03
-clk_dsp insertion, FF, mean and latest     161.0 ps, 181.0 ps              C03
-clk_dsp skew, SS and FF                    60.3 ps, 48.8 ps                C03
-Partition mean insertion from its pin, SS  105.6 ps at a 20 ps pin slew    P07
+DAC port 0 pins, east edge                 y = 59.40 to 118.80 um          10.1
+DAC port 1 pins, east edge                 y = 0 to 59.40 um               10.1
+clk_dsp insertion, SS, latest              257.9 ps                        N05
+clk_dsp insertion, FF, latest              178.9 ps                        N05
+clk_dsp skew, SS and FF                    62.7 ps, 47.0 ps                N05
+Partition mean insertion from its pin, SS  102.4 ps at a 20 ps pin slew    N04
 Bump pitch for each rail, pad size         36 um, 16 um                    T12
-Bumps over the die                         28 VDD, 18 VSS                  10.2
+Bumps over the die                         21 VDD, 12 VSS                  10.2
 M8 and M9 strap pitch for each net         9 um                            T12
 Static IR drop, top, VDD and VSS           0.54%, 0.86%                    C03
 Static IR drop, partition, VDD and VSS     0.46%, 0.41%                    P07
 Standard-cell power at TT, sustained       40.88 mW                        C03
 Standard-cell power at TT, idle, partial   1.81 mW, 19.43 mW               C03
 SRAM power at TT (estimate)                8 x 0.8 mW                      T12
-Scan chain lengths, chains 0 to 5          1,401 to 1,402 flops            C03
-Scan chain lengths, chains 6, 7 and 8      1,622, 1,623 and 409 flops      C03
+Scan chain lengths, chains 0 to 5          1,320 to 1,355 flops            N05
+Scan chain lengths, chains 6, 7 and 8      1,631, 1,631 and 427 flops      N05
 =========================================  ==============================  ======
 
 Insertion is measured from the clk_dsp pin over the registers of both levels.
@@ -377,7 +377,7 @@ The IR-drop analysis puts 16 um pads on a 36 um square grid for each rail,
 centred on the die and each at least half a pad inside its edges, with the
 VSS grid offset by half a pitch in both directions. The pitch is four M9
 strap pitches, so every pad covers a strap of its own net. On the die of
-T12 that gives 7 x 4 VDD and 6 x 3 VSS bumps.
+N05 that gives 7 x 3 VDD and 6 x 2 VSS bumps.
 
 10.3 Spare cells
 ----------------

@@ -78,6 +78,23 @@ The first flat run failed its clocking item on 82 register clock pins with
 no clock arrival. These are the spare flops, whose clock sits on a tie
 cell, and the script now counts them apart.
 
-Not run at this point: the top's whole sign-off run, the power and IR
-report and the measurement of the hold shift between the tree stage and
+The top's whole sign-off run with ``--record`` gave 28 passed and failed
+two items, against release 1.x's clean run:
+
+::
+
+  fail slew/func/SS: 2 pins over; worst u_regs/_1879_/B2 0.3273 ns (at most 0.32)
+  fail slew/func/TT: 62.479 ps (at most 60), u_regs/g_band[4].u_underflow_sync/
+    sync_stage1$_DFF_P_/CLK; 3 of 3745 pins over
+
+The first is a 27 um net from one AOI221xp5 in u_regs, which repair held
+under 80% of the limit only on the global-route estimate. The second comes
+from the pclk tree, which has four leaf buffers over the die, so three
+synchronizer flops in the SRAM channels sit 60 to 70 um from theirs. Both
+stand in ``signoff/pending`` with the routing ECO that fixes them (the gate
+sized up, a leaf buffer beside the far flops). IR drop read 0.80% at the
+top and 0.498% in the partition, against shares of 2.0% and 0.5%.
+
+Not run at this point: the power and IR report with the three workloads,
+and the measurement of the hold shift between the tree stage and
 extraction.

@@ -56,7 +56,7 @@ N01    both         synthesis        6dacf33       n/a        n/a        n/a    
 N02    rcx_port     detailed place   c28044c       +43.8      0          n/a      n/a       n/a  3,443.3    28,808
 N03    rcx_port     synthesis        A2 to A4      n/a        n/a        n/a      n/a       n/a  3,418.1    29,047
 N04    rcx_port     whole sign-off   b66e961       +55.3      0          +10.1    0         0    3,761      28,586
-N05    weyburn_rcx  finish, flat     b66e961       +26.9      0          +10.3    0         0    2,001      n/a
+N05    weyburn_rcx  whole sign-off   b66e961       +26.9      0          +10.3    0         0    2,001      12,181
 =====  ===========  ===============  ============  =========  =========  =======  ========  ===  =========  =======
 
 Area and cells are synthesized figures for P01 and P02 and placed figures

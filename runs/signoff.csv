@@ -1,33 +1,33 @@
 name,figure,value
 rcx_port,bench_samples_per_port_cycle,1
 rcx_port,bench_start_latency_cycles,60
-rcx_port,cell_area_um2,4535.56
-rcx_port,core_area_um2,7835.58
-rcx_port,die_area_um2,8259.57
+rcx_port,cell_area_um2,3760.91
+rcx_port,core_area_um2,6538.69
+rcx_port,die_area_um2,6923.02
 rcx_port,excepted_endpoints,0
 rcx_port,exceptions,4
-rcx_port,hold_slack_ns,0.010357
+rcx_port,hold_slack_ns,0.010127
 rcx_port,period_ns,0.941
-rcx_port,power_mw,18.4962
-rcx_port,setup_slack_ns,0.058317
-rcx_port,synth_cells,30469
-rcx_port,timed_endpoints,16850
-rcx_port,wire_length_um,102108
+rcx_port,power_mw,15.6904
+rcx_port,setup_slack_ns,0.055271
+rcx_port,synth_cells,28586
+rcx_port,timed_endpoints,12580
+rcx_port,wire_length_um,91726.3
 weyburn_rcx,bench_samples_per_port_cycle,1
 weyburn_rcx,bench_start_latency_cycles,60
-weyburn_rcx,cell_area_um2,2592.82
-weyburn_rcx,core_area_um2,30985
-weyburn_rcx,die_area_um2,31797.4
-weyburn_rcx,excepted_endpoints,1590
-weyburn_rcx,exceptions,18
-weyburn_rcx,hold_slack_ns,0.005228
+weyburn_rcx,cell_area_um2,2482.77
+weyburn_rcx,core_area_um2,27461.7
+weyburn_rcx,die_area_um2,28226.9
+weyburn_rcx,excepted_endpoints,1662
+weyburn_rcx,exceptions,22
+weyburn_rcx,hold_slack_ns,0.01033
 weyburn_rcx,max_delays_ns,0.941
 weyburn_rcx,period_ns,0.941
-weyburn_rcx,power_mw,69.8971
-weyburn_rcx,setup_slack_ns,0.192082
-weyburn_rcx,synth_cells,12609
-weyburn_rcx,timed_endpoints,17240
-weyburn_rcx,wire_length_um,112984
+weyburn_rcx,power_mw,64.1606
+weyburn_rcx,setup_slack_ns,0.026914
+weyburn_rcx,synth_cells,12181
+weyburn_rcx,timed_endpoints,17392
+weyburn_rcx,wire_length_um,111757
 weyburn_rcx_eco1,bench_samples_per_port_cycle,1
 weyburn_rcx_eco1,bench_start_latency_cycles,60
 weyburn_rcx_eco1,cell_area_um2,2622.14

@@ -20,9 +20,13 @@ The last signed-off release is 1.1, at commit d09fa3c, where `make signoff`
 builds release 1.0 and applies ECO 1 to it (run C07, SIGNOFF PASS at all
 three configurations, every own check passing). Release 2.0 is not signed
 off yet. It has reached a first full pass of both levels to GDS on its
-smaller die (runs N04 and N05 at commit ee3f93f), with its area target met
-and the partition's sign-off run passing every check but the record of
-figures, which that run renews.
+smaller die (runs N04 and N05, RTL of b66e961, flow of ee3f93f), with its
+area target met. The partition signs off (SIGNOFF PASS, 26 passed, N04).
+The top's whole sign-off run fails two slew items (a 27 um net driven by
+one small gate, and three pclk synchronizer clock pins far from their leaf
+buffer), and the own view check fails on two partition scan outputs at FF;
+the three stand in `signoff/pending` with their figures and the routing
+ECOs that fix them.
 
 Release 2.0 is the block's next base-layer revision. It carries ECO 1 (the
 register FRAME and revision 0x02 in ID) in its sources, recovers area at its
@@ -47,18 +51,28 @@ below, beside release 1.1.
 | target | limit | release 2.0 (N04, N05) | release 1.1 (E08) | state of 2.0 |
 |---|---|---|---|---|
 | standard-cell area entering placement | at most 9,394 um2 (15% below 11,052) | 9,192 um2: top 2,001, partitions 2 x 3,596, spares included (floorplan check on N05) | 11,052 um2 | met |
-| outline | 2:1 at 54%; die goal 28,350 um2 | 237.60 x 118.80 um (28,227 um2), 53.9% | 252.18 x 126.09 um | met in layout |
-| clk_dsp setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | rcx_port +55.3 ps (signoff, N04); flat +26.9 ps (N05) | flat +180.1 ps | met, top signoff not yet run |
-| hold at SS and FF, both modes | slack >= 0 | rcx_port +10.1 ps (signoff, N04); flat +28.3 ps (SS), +10.3 ps (FF) | flat +32.2 ps, +6.5 ps | met, top signoff not yet run |
-| clock insertion, skew | <= 350 ps, <= 80 ps | 257.9 ps and 62.7 ps at SS, 178.9 ps and 47.0 ps at FF (flat, N05) | 259.1 ps, 59.0 ps | met |
-| routing, DRC | no open, short or DRC | rcx_port routing, drc and lvs pass after the route ECO (N04); top routed with 0 router violations | pass | partition met, top open |
+| outline | 2:1 at 54%; die goal 28,350 um2 | 237.60 x 118.80 um (28,227 um2), 53.9%; signoff goals 4 of 4 | 252.18 x 126.09 um | met |
+| clk_dsp setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | rcx_port +55.3 ps, top +26.9 ps (signoff); flat +26.9 ps | flat +180.1 ps | met |
+| hold at SS and FF, both modes | slack >= 0 | rcx_port +10.1 ps, top +10.3 ps (signoff); flat +28.3 ps (SS), +10.3 ps (FF) | flat +32.2 ps, +6.5 ps | met |
+| clock insertion, skew | <= 350 ps, <= 80 ps | 257.9 ps and 62.7 ps at SS, 178.9 ps and 47.0 ps at FF (flat) | 259.1 ps, 59.0 ps | met |
+| slew, capacitance, fanout | Liberty and SDC limits; clock pins <= 60 ps at TT | partition passes; top 327.3 ps on one data pin (320) and 62.5 ps on three pclk clock pins (60) | pass | open (pending) |
+| routing, DRC, LVS | no open, short or DRC | pass at both levels (partition after its routing ECO) | pass | met |
+| static IR drop | 2.0% top, 0.5% partition | top 0.80%, partition 0.498% | 0.86%, 0.46% | met |
+| SLVT share | <= 35% of cells | 2.0% of all cells (top 6.1%, partition 0.9%) | 23.5% | met |
+| flops behind clock gates | >= 90% | 99.3% of 11,771, spare flops (82) counted apart | 99.3% | met |
+| scan | full scan, nine chains, clk_dsp chains within 20% | flush passes on all nine: 1,320 to 1,355 in the partitions (3,502 plain followers), 1,631 twice at the top, 427 on pclk | pass | met |
+| throughput, start latency | 1 per port per cycle; <= 72 cycles, equal | 1.0; 60 on both ports | 1.0; 60 | met |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | coverage passes; top 100% and 95%, partition 93.3% and 90% | pass | met |
+| hand-off views | within 5 ps of flat timing | 464 of 466 port figures; two partition scan outputs at FF 5.6 and 5.7 ps | pass | open (pending) |
+| idle and partial power | <= 15% and <= 55% of full load | not measured on N05 | 4.5%, 47.6% | open |
 | spare cells | about 1% of each level | 16 clusters (36.6 um2) per partition, 9 (20.6 um2) at the top | none | built |
-| size | about 51,000 cells | rcx_port 28,586 synthesized (30,469 in 1.x) | 73,450 | corrected planned size |
+| size | about 51,000 cells | rcx_port 28,586 and top 12,181 synthesized (30,469 and 12,727 before) | 73,450 | corrected planned size |
 
-Every other target of the requirements (port budgets, IR drop, SLVT share,
-gated flops, power ratios, scan, throughput and latency, coverage and
-mutants, hand-off views) is judged again on release 2.0 by `make signoff`,
-whose run on N04 and N05 is not complete at this commit.
+The partition's figures come from its whole sign-off run
+(`runs/n04_signoff_rcx_port.txt`, SIGNOFF PASS), the top's from its whole
+sign-off run (`runs/n05_signoff_weyburn_rcx.txt`, 28 passed, `clocks` and
+`electrical` failed), and the flat figures and own checks from the N04
+and N05 databases (`runs/n04_n05_first_pass.rst`).
 
 The RTL of release 2.0 is frozen at commit b66e961, whose first full pass
 is N04 and N05.
@@ -78,26 +92,33 @@ Closed at this commit:
 - Spare cells in both levels, listed in the integration notes (section
   10.3), with the flops off the chains and counted apart in the gated-flop
   figure.
-- CI runs its function checks and the flow side by side. A clean clone of
-  94ba369 passed with 21 passed, 0 failed, in 38 minutes at 6 threads on a
-  machine loaded by the layout runs; the top's bench with its mutants is the
-  longest step.
-- The partition's sign-off run of N04 passed every check except `record`,
-  whose figures are those of release 1.x. The run with `--record` that
-  renews them is the next step of `make signoff`.
+- CI runs the top's bench, the partition's and unit benches, and the flow
+  side by side. A clean clone of 7cebb30 passed with 21 passed, 0 failed,
+  in 37 minutes at 8 threads, while the top's sign-off run used another 8
+  threads of the 15; the top's bench with its mutants was the longest step
+  (37 minutes under that load, 23 minutes in a clone of 74dac9b beside a
+  lighter load). The 20 minutes that CI aims at was not shown on an idle
+  machine.
+- The partition's whole sign-off run on N04 after its routing ECO, with
+  `--record`: SIGNOFF PASS, 26 passed (`runs/n04_signoff_rcx_port.txt`).
 
 Open:
 
-- The top's sign-off run, the hand-off views of release 2.0, the power and
-  IR report and the scan flush on the N05 databases are not complete at
-  this commit, so release 2.0 is not signed off.
+- The top's whole sign-off run on N05 fails `electrical` (327.3 ps of
+  slew at `u_regs/_1879_/B2` against 320 ps, both modes at SS) and
+  `clocks` (62.5 ps of clock-pin slew at TT against 60 ps on three pclk
+  synchronizer flops in the SRAM channels). Both stand in
+  `signoff/pending` with the routing ECO that fixes them, which was not
+  built at this commit.
+- `scripts/check_views.sh` fails on two partition scan outputs at FF, 5.6
+  and 5.7 ps between the view and flat timing against 5.0 ps, because each
+  still runs from its last flop to the pin (`signoff/pending`).
+- The power and IR report was not brought to the N04 and N05 databases.
 - The top's flat setup slack is +26.9 ps at SS, against +180 ps in
   release 1.x, and is thinner than any earlier top.
 - The hold margin of 15 ps was not measured again on release 2.0. The
   partition carries 1,170 hold buffers and the top 1,421 (642 and 1,460 in
   release 1.x).
-- The partition scan output whose view differs from flat timing by 5.0 ps
-  at FF was not reworked.
 - The partition needed a routing ECO (one cell moved one site, five nets
   routed again) for two M1 spacing faults at a pin that the router did not
   see. The cell is named in `flow/rcx_port/config.mk`, so a rebuild whose
@@ -105,9 +126,10 @@ Open:
 - The top's repair after global routing needed a wider legalization
   window for buffers on scan hops that run over a partition
   (`flow/weyburn_rcx/global_route.tcl`).
-- Six mutants survived in release 1.x (`doc/verification.rst`, section 7);
-  the draw on the release 2.0 RTL was run in CI but its survivors are not
-  traced again here.
+- Mutants pass their bars at both levels on release 2.0, with survivors
+  that are not traced yet, among them top survivor 109, the reset term of
+  the flag clock gate's enable (`rtl/weyburn_rcx.sv`). Release 1.x's six
+  survivors are traced in `doc/verification.rst`, section 7.
 - The four-state reset check runs in Icarus on Yosys's elaborated Verilog,
   because Icarus 13 cannot parse the RTL's unpacked array parameters.
 - The SRAM has a typical-only Liberty, so every timing figure through it

@@ -18,6 +18,11 @@ staged write is refused. The behaviour of FRAME is given in the Weyburn-RCX
 Interface, section 2, and its handshake in the Weyburn-RCX Replay Crossbar
 Datasheet, section 10.2. Release 1.1 is release 1.0 with this ECO.
 
+The patch, the ECO flow and its sign-off configuration named below belong to
+commit d09fa3c, where ``make signoff`` builds release 1.0 and release 1.1.
+Release 2.0 carries the change in its sources, so these notes describe how
+release 1.1 was built.
+
 The change is made as an ECO on the routed top database of release 1.0. The
 partition rcx_port, its GDS, LEF and views stay those of release 1.0, and so
 do every top port and pin shape, the pin order, the outline, the macros and

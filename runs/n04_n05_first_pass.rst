@@ -95,6 +95,13 @@ stand in ``signoff/pending`` with the routing ECO that fixes them (the gate
 sized up, a leaf buffer beside the far flops). IR drop read 0.80% at the
 top and 0.498% in the partition, against shares of 2.0% and 0.5%.
 
+N06 started that ECO on a copy of N05 with the routing ECO stage, which
+now also sizes named cells and moves named clock sinks onto a new leaf
+buffer: ``u_regs/_1878_`` to AOI221x1, and the underflow synchronizers of
+bands 4 and 5, and of bands 0 and 1, each pair on a BUFx4f beside it. Its
+detailed route still had 323 violations in its second pass when this record
+was written, so its result is not known and it is not part of N05.
+
 Not run at this point: the power and IR report with the three workloads,
 and the measurement of the hold shift between the tree stage and
 extraction.

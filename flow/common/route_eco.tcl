@@ -23,6 +23,21 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 # Cells moved
 # ----------------------------------------------------------------------------
+# Names reach the script through make without their escapes, so a name is
+# also matched against each instance name with its backslashes taken out.
+proc eco_find {block name} {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    return $inst
+  }
+  foreach candidate [$block getInsts] {
+    if {[string map {\\ ""} [$candidate getName]] eq $name} {
+      return $candidate
+    }
+  }
+  return "NULL"
+}
+
 proc eco_overlaps {block inst x} {
   set box    [$inst getBBox]
   set width  [expr {[$box xMax] - [$box xMin]}]
@@ -40,8 +55,17 @@ proc eco_overlaps {block inst x} {
   return 0
 }
 
+set supplies {}
+foreach name {VDD VSS} {
+  dict set supplies $name [$block findNet $name]
+}
+
 set nets {}
-foreach name $::env(ROUTE_ECO_CELLS) {
+set cells {}
+if {[info exists ::env(ROUTE_ECO_CELLS)]} {
+  set cells $::env(ROUTE_ECO_CELLS)
+}
+foreach name $cells {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     utl::error FLW 970 "route eco: no cell $name"
@@ -67,6 +91,116 @@ foreach name $::env(ROUTE_ECO_CELLS) {
     if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
       lappend nets $net
     }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Cells sized up
+# ----------------------------------------------------------------------------
+# ROUTE_ECO_RESIZE pairs a cell with its new master, such as
+# "u_regs/_1878_:AOI221x1_ASAP7_75t_R". A wider cell keeps its left edge
+# and moves along its row until it overlaps nothing.
+set db [ord::get_db]
+if {[info exists ::env(ROUTE_ECO_RESIZE)]} {
+  foreach entry $::env(ROUTE_ECO_RESIZE) {
+    lassign [split $entry :] name master_name
+    set inst   [$block findInst $name]
+    set master [$db findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      utl::error FLW 972 "route eco: cannot size $name to $master_name"
+    }
+    $inst setPlacementStatus PLACED
+    $inst swapMaster $master
+    lassign [$inst getLocation] x y
+    set placed 0
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10} {
+      set target [expr {$x + $step * $site}]
+      if {![eco_overlaps $block $inst $target]} {
+        $inst setLocation $target $y
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      utl::error FLW 973 "route eco: no room for $name as $master_name"
+    }
+    $inst setPlacementStatus FIRM
+    puts "route eco: $name sized to $master_name"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock leaves split
+# ----------------------------------------------------------------------------
+# ROUTE_ECO_CLOCK_LEAVES lists groups of clock sinks, such as
+# "u_a/flop1,u_b/flop2", that move from their leaf net onto a new buffer
+# placed at their centre, for sinks far from their leaf buffer.
+if {[info exists ::env(ROUTE_ECO_CLOCK_LEAVES)]} {
+  set buffer_master [$db findMaster BUFx4f_ASAP7_75t_SL]
+  set index 0
+  foreach group $::env(ROUTE_ECO_CLOCK_LEAVES) {
+    set sinks {}
+    foreach name [split $group ,] {
+      set inst [eco_find $block $name]
+      if {$inst eq "NULL"} {
+        utl::error FLW 974 "route eco: no clock sink $name"
+      }
+      lappend sinks $inst
+    }
+    set leaf [[[lindex $sinks 0] findITerm CLK] getNet]
+    set xs [lmap inst $sinks {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $sinks {lindex [$inst getLocation] 1}]
+    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $site) * $site}]
+    set y [lindex [lsort -integer $ys] 0]
+
+    set buffer [odb::dbInst_create $block $buffer_master route_eco_clock_buffer_$index]
+    set net    [odb::dbNet_create $block route_eco_clock_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm Y] connect $net
+    foreach inst $sinks {
+      set iterm [$inst findITerm CLK]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    dict for {name supply} $supplies {
+      [$buffer findITerm $name] connect $supply
+    }
+    # Rows two apart keep the orientation of the first sink's row.
+    $buffer setOrient [[lindex $sinks 0] getOrient]
+    set row [expr {round(0.27 * $dbu)}]
+    set placed 0
+    foreach rows {0 2 -2 4 -4 6 -6 8 -8} {
+      $buffer setLocation $x [expr {$y + $rows * $row}]
+      foreach step {0 2 -2 4 -4 8 -8 12 -12 16 -16 24 -24 32 -32} {
+        set target [expr {$x + $step * $site}]
+        if {![eco_overlaps $block $buffer $target]} {
+          $buffer setLocation $target [expr {$y + $rows * $row}]
+          set placed 1
+          break
+        }
+      }
+      if {$placed} {
+        break
+      }
+    }
+    if {!$placed} {
+      utl::error FLW 975 "route eco: no room for clock buffer $index"
+    }
+    $buffer setPlacementStatus FIRM
+    puts "route eco: [llength $sinks] sinks of [$leaf getName] on route_eco_clock_buffer_$index"
+    foreach changed [list $leaf $net] {
+      if {$changed ni $nets} {
+        lappend nets $changed
+      }
+    }
+    incr index
   }
 }
 

@@ -93,12 +93,10 @@ Closed at this commit:
   10.3), with the flops off the chains and counted apart in the gated-flop
   figure.
 - CI runs the top's bench, the partition's and unit benches, and the flow
-  side by side. A clean clone of 7cebb30 passed with 21 passed, 0 failed,
-  in 37 minutes at 8 threads, while the top's sign-off run used another 8
-  threads of the 15; the top's bench with its mutants was the longest step
-  (37 minutes under that load, 23 minutes in a clone of 74dac9b beside a
-  lighter load). The 20 minutes that CI aims at was not shown on an idle
-  machine.
+  side by side. A clean clone of 81ad61e passed with 21 passed, 0 failed,
+  in 36 minutes at 8 threads, with a 6-thread routing run beside it on the
+  15 cores; the top's bench with its mutants was the longest step. The 20
+  minutes that CI aims at was not shown on an idle machine.
 - The partition's whole sign-off run on N04 after its routing ECO, with
   `--record`: SIGNOFF PASS, 26 passed (`runs/n04_signoff_rcx_port.txt`).
 

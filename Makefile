@@ -50,6 +50,7 @@ layout:
 	$(MAKE) weyburn_rcx_place
 	$(MAKE) weyburn_rcx_cts
 	$(MAKE) weyburn_rcx_route
+	$(MAKE) weyburn_rcx_route_eco
 	$(MAKE) weyburn_rcx_final
 
 handoff: weyburn_rcx_handoff

@@ -114,6 +114,10 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size 25 -sink_clustering_max_diameter 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(RCX_FLOW)/rcx_port/post_cts.tcl
+# Each chain's tail buffer stays beside its scan_out pin when the chains
+# are reordered, as at the top, so that the output is driven from its pin
+# and the view's output delay does not rest on a long wire to the pin.
+export RCX_SCAN_TAIL_AT_PORT  = 1
 export SETUP_SLACK_MARGIN     = 10
 
 # Measured on P05 at FF, hold slack after extraction lies at most 9.7 ps
@@ -128,8 +132,3 @@ export HOLD_SLACK_MARGIN      = 15
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-
-# Cells whose M1 pin access the sign-off DRC faulted and the router did not
-# (N04: two M1 spacing faults on u_ifft16/net1489 beside this cell). The
-# routing ECO moves each to the nearest free site and routes its nets again.
-export ROUTE_ECO_CELLS = u_ifft16/_09799_

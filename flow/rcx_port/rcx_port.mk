@@ -27,6 +27,8 @@ RCX_PORT_MAKE = $(MAKE) -C $(RCX_ROOT) -f $(FLOW_HOME)/Makefile \
                   NUM_CORES=$(RCX_PORT_THREADS) \
                   DONT_USE_CELLS='$(RCX_PORT_DONT_USE)'
 
+include $(RCX_ROOT)/flow/route_eco/rcx_port.mk
+
 RCX_PORT_RESULTS = $(RCX_PORT_WORK)/results/asap7/rcx_port/$(RCX_PORT_VARIANT)
 RCX_PORT_LOGS    = $(RCX_PORT_WORK)/logs/asap7/rcx_port/$(RCX_PORT_VARIANT)
 RCX_PORT_MODES   = func shift
@@ -68,7 +70,9 @@ rcx_port_route_eco:
 	test -f $(RCX_PORT_RESULTS)/5_route_pre_eco.odb || \
 	  cp $(RCX_PORT_RESULTS)/5_route.odb $(RCX_PORT_RESULTS)/5_route_pre_eco.odb
 	$(RCX_PORT_MAKE) run RUN_SCRIPT=$(RCX_ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
-	  ROUTE_ECO_IN=$(RCX_PORT_RESULTS)/5_route_pre_eco.odb ROUTE_ECO_OUT=$(RCX_PORT_RESULTS)/5_route.odb
+	  ROUTE_ECO_IN=$(RCX_PORT_RESULTS)/5_route_pre_eco.odb ROUTE_ECO_OUT=$(RCX_PORT_RESULTS)/5_route.odb \
+	  ROUTE_ECO_CELLS='$(RCX_PORT_ROUTE_ECO_CELLS)' ROUTE_ECO_RESIZE='$(RCX_PORT_ROUTE_ECO_RESIZE)' \
+	  ROUTE_ECO_CLOCK_LEAVES='$(RCX_PORT_ROUTE_ECO_CLOCK_LEAVES)'
 
 rcx_port_final:
 	$(RCX_PORT_MAKE) finish

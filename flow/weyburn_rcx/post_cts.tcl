@@ -209,6 +209,77 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Leaf buffers for far registers
+# ----------------------------------------------------------------------------
+# The pclk tree has few leaves over the whole die, and the synchronizers in
+# the SRAM channels sat 60 to 70 um from theirs, with a clock-pin slew of
+# 62.5 ps at TT against the 60 ps limit (N05). Every register clock pin more
+# than 40 um from its driver therefore moves to a new BUFx4f beside it,
+# shared with the other far pins of that net within 20 um.
+set far_limit  [expr {40.0 * $dbu}]
+set group_span [expr {20.0 * $dbu}]
+set far_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [pin_xy $driver] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [pin_xy $iterm] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] first first_x first_y
+    set group {}
+    set rest  {}
+    foreach entry $far {
+      lassign $entry iterm x y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $group_span} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $group {
+      set sum_x [expr {$sum_x + [lindex $entry 1]}]
+      set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    }
+    set count [llength $group]
+    set inst [add_clock_buffer "clkfar_[incr far_leaves]" [expr {$sum_x / $count}] [expr {$sum_y / $count}] BUFx4f_ASAP7_75t_SL]
+    foreach entry $group {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect [[$inst findITerm Y] getNet]
+    }
+    [$inst findITerm A] connect $net
+    puts [format "weyburn_rcx far leaf %s: %d registers of %s, first %s" \
+            [$inst getName] $count [$net getName] [[$first getInst] getName]]
+  }
+}
+puts "weyburn_rcx far leaf buffers: $far_leaves"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Tree buffers and arrivals
 # ----------------------------------------------------------------------------
 set tree [tree_buffers $clock_net]

@@ -23,6 +23,8 @@ TOP_MAKE = $(MAKE) -C $(RCX_ROOT) -f $(FLOW_HOME)/Makefile \
              DONT_USE_CELLS='$(TOP_DONT_USE)' \
              RCX_PORT_VIEWS=$(RCX_PORT_RESULTS)
 
+include $(RCX_ROOT)/flow/route_eco/weyburn_rcx.mk
+
 TOP_RESULTS = $(TOP_WORK)/results/asap7/weyburn_rcx/$(TOP_VARIANT)
 
 # Newest top database with macros and pins, found when the recipe runs
@@ -34,7 +36,7 @@ PORT_VIEWS        = $(RCX_PORT_RESULTS)/rcx_port.lef $(RCX_PORT_RESULTS)/rcx_por
                     $(RCX_PORT_RESULTS)/rcx_port_fast.lib
 
 .PHONY: weyburn_rcx_synth weyburn_rcx_floorplan weyburn_rcx_gpl weyburn_rcx_place \
-        weyburn_rcx_cts weyburn_rcx_route weyburn_rcx_final weyburn_rcx_handoff \
+        weyburn_rcx_cts weyburn_rcx_route weyburn_rcx_route_eco weyburn_rcx_final weyburn_rcx_handoff \
         weyburn_rcx_views weyburn_rcx_check_views \
         weyburn_rcx_gplcheck weyburn_rcx_check weyburn_rcx_early weyburn_rcx_image \
         weyburn_rcx_bumps weyburn_rcx_congestion floorplan_check_selftest
@@ -63,6 +65,18 @@ weyburn_rcx_cts:
 
 weyburn_rcx_route:
 	$(TOP_MAKE) route
+
+# With no list the routed database stays as it is.
+TOP_ROUTE_ECO_LISTS = $(strip $(TOP_ROUTE_ECO_CELLS) $(TOP_ROUTE_ECO_RESIZE) $(TOP_ROUTE_ECO_CLOCK_LEAVES))
+
+weyburn_rcx_route_eco:
+	test -f $(TOP_RESULTS)/5_route_pre_eco.odb || \
+	  cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
+	$(if $(TOP_ROUTE_ECO_LISTS),,cp $(TOP_RESULTS)/5_route_pre_eco.odb $(TOP_RESULTS)/5_route.odb)
+	$(if $(TOP_ROUTE_ECO_LISTS),$(TOP_MAKE) run RUN_SCRIPT=$(RCX_ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
+	  ROUTE_ECO_IN=$(TOP_RESULTS)/5_route_pre_eco.odb ROUTE_ECO_OUT=$(TOP_RESULTS)/5_route.odb \
+	  ROUTE_ECO_CELLS='$(TOP_ROUTE_ECO_CELLS)' ROUTE_ECO_RESIZE='$(TOP_ROUTE_ECO_RESIZE)' \
+	  ROUTE_ECO_CLOCK_LEAVES='$(TOP_ROUTE_ECO_CLOCK_LEAVES)')
 
 weyburn_rcx_final:
 	$(TOP_MAKE) finish

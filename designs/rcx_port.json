@@ -58,7 +58,8 @@
       "+test=r8_resets",
       "+test=fifo_full_underflow +ignore_flags",
       "+test=collisions",
-      "+test=flush"
+      "+test=flush",
+      "+test=r6_busy_drain"
     ],
     "instance": "dut.u_port0"
   },

@@ -42,9 +42,9 @@ R4     "L cycles after the frame" is two cycles late for a    low       S and L 
        bench written from that sentence.                                (specification 3).
 R5     The kit's SRAM model ORs writes into the old word and  high      Own model of fakeram_256x64 in ``tb/models``, named    bench ``workload`` (over two
        drives X without ce_in, so a FIFO lap corrupts data.             under the macro's sign-off entry.                      FIFO laps)
-R6     A port disable stops the partition clock at once and   high      A port disable is handled like a stop. The gate        bench ``r4_r6_port_enable``
-       freezes valid frames, which leave early and stale                closes only when ``busy`` is low.
-       at the next enable.
+R6     A port disable stops the partition clock at once and   high      A port disable is handled like a stop. The gate        bench ``r6_busy_drain``
+       freezes valid frames, which leave early and stale                closes only when ``busy`` is low.                      (rcx_port), which fails
+       at the next enable.                                                                                                     when ``busy`` is never set
 R7     Commit handshake hangs APB after presetn alone, or     medium    Writes while pending or while DSP_RESET complete       bench ``r7_commit_resets``
        captures a mix of old and default fields.                        with ``apb_pslverr``. Shadow applied only after four
                                                                         steady cycles. A clk_dsp reset cancels a commit.

@@ -100,6 +100,16 @@ V10    ``signoff run signoff/weyburn_rcx_eco1.toml --only
        branches, 30 of 30 mutants (one replaced as equivalent) and 19 of 20
        in control logic caught.
 V11    Copies of the release 1.1 bench with one fault each, section 9.
+V12    ``signoff run signoff/rcx_port.toml --only
+       lock,design,bench,coverage,mutants -j 4`` on release 2.0 with the
+       case r6_busy_drain, out folder ``build/mut_port_r6``, and the same
+       command without that case, out folder ``build/mut_port``.
+V13    ``signoff run signoff/weyburn_rcx.toml --only
+       lock,design,bench,coverage,mutants -j 3`` on release 2.0, out
+       folder ``build/mut_top``.
+V14    A copy of release 2.0 in which the condition that loads ``busy`` in
+       ``rtl/rcx_port.sv`` is held at 0, run with ``signoff run
+       signoff/rcx_port.toml --only design,bench -j 2``.
 =====  ====================================================================
 
 r7_commit_resets now runs about 1.55 million clk_dsp cycles, against
@@ -399,14 +409,17 @@ rcx_port     14   bit 9 of the cos factor stuck at 0  Only W(1) (cos 3784) has b
                                                       negative zero, a row of all ones whose
                                                       negate bit adds one back in the next row,
                                                       so every product is unchanged.
-rcx_port     22   a valid frame strobe no longer      ``busy`` of the partition rises one cycle
-                  sets ``busy``                       late when a valid frame follows an idle
-                                                      port, and is unchanged otherwise. The top
-                                                      uses ``busy`` only ORed with the frame
-                                                      valid bit at the partition edge (gate
-                                                      request and flush refusal), which is high
-                                                      in that cycle. No port changes (V9,
-                                                      r4_r6_port_enable).
+rcx_port     22   a valid frame strobe no longer      ``busy`` is never set. A port that is
+                  sets ``busy``                       stopped or disabled at frame 1 or 2 of a
+                                                      start loses its clock while those frames
+                                                      are still inside, since no valid frame
+                                                      stands at the partition edge or output
+                                                      yet. They are lost, and leave stale at
+                                                      the next enable. The trace of V9 missed
+                                                      this, because r4_r6_port_enable changes
+                                                      ports only in windows of 50 frames or
+                                                      more. Caught by r6_busy_drain since
+                                                      release 2.0 (section 10).
 rcx_port     104  port gain of a frame loaded in      The gain is taken at the last cycle
                   every cycle but the strobe cycle    before the frame moves on instead of at
                                                       the strobe. The top loads the gain only
@@ -442,7 +455,8 @@ R2     gatesim and the four-state run              V6 pass at both levels, four-
 R3     r3_restart                                  V1 pass
 R4     r4_r6_port_enable                           V1 pass
 R5     workload, over two laps of every FIFO       V1 pass
-R6     r4_r6_port_enable                           V1 pass
+R6     r6_busy_drain (rcx_port), r4_r6_port_enable  V12 pass, fails with ``busy`` never set
+                                                   (V14)
 R7     r7_commit_resets (section 4), reset_edges,  V1 and V2 pass
        rcx_apb_monitor
 R8     r8_resets, reset_edges, rcx_stream_monitor  V1 and V2 pass
@@ -549,7 +563,52 @@ the hold register's gate and ``apb_pslverr``), and all three are caught.
 The one survivor, number 109, is the reset term of the flag gate enable,
 the same mutant as number 108 of release 1.0 (section 7).
 
-10. Not shown
+10. Release 2.0
+===============
+
+The bench and its twelve cases are those of release 1.1. The partition's
+sign-off runs the same testbench on eleven of them, without reset_edges, and
+on r6_busy_drain, which runs at the partition only, since the top's bench
+holds the twelve runs that the sign-off command allows. r6_busy_drain meets
+every start with a timed commit due at frame 1 or 2 of the restarted count
+that stops playback or disables one port, so that only ``busy`` holds the
+port clock open while the earlier frames leave. Each port must give exactly
+16 or 32 valid samples from cycle 60 after the sampling edge, and nothing
+stale when it is enabled again.
+
+With ``busy`` never set (V14), r6_busy_drain fails at its cycle 1788, where
+both ports miss sample 0 of frame 0, and the other eleven runs pass. The
+frozen frames then leave 208 cycles (port 0) and 248 cycles (port 1) before
+their enables. With the case, mutant 23 of the partition draw (the same
+change as number 22 of section 7) is caught.
+
+The mutant results are listed below.
+
+===========  ====  ================  ======================  =========================
+Level        Run   Draw of 30        Draw of 20 (control)    Survivors
+===========  ====  ================  ======================  =========================
+rcx_port     V12   29 caught         18 caught               14, 104, 105
+weyburn_rcx  V13   30 caught         19 caught               109
+===========  ====  ================  ======================  =========================
+
+Each survivor is the change that section 7 traces under the number given
+below, with the same text in the mutant list, and none changes a port of
+weyburn_rcx in a way that the specification forbids.
+
+===========  ========  ==============  ======================================
+Level        Survivor  Section 7       Change
+===========  ========  ==============  ======================================
+rcx_port     14        rcx_port 14     bit 9 of the cos factor in one Booth
+                                       negate term
+rcx_port     104       rcx_port 104    port gain loaded in every cycle but
+                                       the strobe cycle
+rcx_port     105       rcx_port 105    ``out_valid`` of slot 1 kept over
+                                       ``rst_dsp_n``
+weyburn_rcx  109       weyburn_rcx     reset term of the flag gate enable
+                       108
+===========  ========  ==============  ======================================
+
+11. Not shown
 =============
 
 The items below were not shown by the runs of this document.
@@ -561,6 +620,6 @@ The items below were not shown by the runs of this document.
 * A reset alone at its minimum length from a random start. The bench asserts
   both resets at power-up, and while one domain still holds random state the
   specification defines no outcome for the other.
-* The six surviving mutants of section 7, which change no port of
+* The four surviving mutants of section 10, which change no port of
   weyburn_rcx or stay within the bounds of the specification.
 * A one-hot check of the band selects at the ports, section 5.

@@ -459,6 +459,59 @@ def case_r4_r6_port_enable():
     return case
 
 
+def case_r6_busy_drain():
+    case = Case("r6_busy_drain", seed=0x5EED000D)
+    rng = case.random
+    sources = [RandomBand(rng.getrandbits(32), 100) for _ in range(8)]
+    first_frames = 60
+    last_frames = 64
+
+    # Every start meets a timed commit for frame 1 or 2 of the restarted count
+    # that stops playback or disables a port. From that boundary only busy
+    # keeps the port clock running while the earlier frames leave.
+    def start_before_commit(frame, **fields):
+        case.stage(frame=frame, **fields)
+        case.play_cycle = case.cursor + 300
+        case.commit(timed=True, frame=frame, wait=False)
+        case.read(STATUS)
+        case.play(case.play_cycle)
+        case.wait_pending()
+        case.at(case.boundary(frame) + SLOW.clear + 20)
+
+    case.reset()
+    case.stage(arm=1, ports=3, slots=0xFF,
+               bands=[5, 0, 3, 6, 1, 7, 2, 4],
+               channels=[2, 7, 11, 14, 1, 4, 9, 13],
+               freqs=random_freqs(rng, span=1 << 29),
+               gains=[6000, 7000])
+    case.commit()
+    start = preload(case, sources, range(8), 8, 300)
+    timeline = Timeline()
+
+    # stop at frame 1, both ports
+    start_before_commit(1, arm=0)
+    timeline.add(case, 0, 1)
+
+    # port 0 off at frame 1 and back at 30
+    case.stage(arm=1)
+    case.commit()
+    start_before_commit(1, ports=2)
+    timeline.add(case, 1, first_frames)
+    case.change_at(30, ports=3)
+    case.change_at(first_frames, arm=0)
+
+    # port 1 off at frame 2 and back at 32
+    case.stage(arm=1)
+    case.commit()
+    start_before_commit(2, ports=1)
+    timeline.add(case, 1 + first_frames, last_frames)
+    case.change_at(32, ports=3)
+
+    nominal_stream(case, timeline, sources, range(8), 8, (1 + first_frames + last_frames) // 4, 8, start)
+    case.end(case.cursor)
+    return case
+
+
 def case_r7_commit_resets():
     case = Case("r7_commit_resets", seed=0x5EED0007)
     rng = case.random
@@ -859,6 +912,7 @@ CASES = [
     case_r1_channels,
     case_r3_restart,
     case_r4_r6_port_enable,
+    case_r6_busy_drain,
     case_r7_commit_resets,
     case_r8_resets,
     case_fifo_full_underflow,

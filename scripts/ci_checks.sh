@@ -7,19 +7,17 @@ cd "$(dirname "$0")/.."
 
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export TMPDIR=/tmp
-threads=${CI_THREADS:-8}
+threads=${CI_THREADS:-$(nproc)}
 mkdir -p build/ci
 rm -f build/ci/*.result
 
 # Three groups run side by side within the threads: the top's bench with
-# its mutants, which spread well, the partition's bench with the unit
-# benches, and the flow, whose synthesis is mostly a single thread. In a
-# clean clone of 74dac9b the top's bench took 23 minutes, the partition's
-# 20 and the flow 14.
-bench_threads=$((threads / 2))
+# its mutants and the partition's bench with its mutants, which both spread
+# well, and the flow, whose synthesis is mostly a single thread. Each bench
+# takes two fifths of the threads and the flow the rest.
+bench_threads=$((threads * 2 / 5))
 [ "$bench_threads" -ge 1 ] || bench_threads=1
-port_threads=$(((threads - bench_threads) / 2))
-[ "$port_threads" -ge 1 ] || port_threads=1
+port_threads=$bench_threads
 flow_threads=$((threads - bench_threads - port_threads))
 [ "$flow_threads" -ge 1 ] || flow_threads=1
 
@@ -83,7 +81,7 @@ flow_checks() {
 # Partition bench and unit benches
 # ----------------------------------------------------------------------------
 port_checks() {
-  step bench_port    signoff run signoff/rcx_port.toml --only lock,design,bench,coverage -j "$port_threads" --out build/ci/signoff_port
+  step bench_port    signoff run signoff/rcx_port.toml --only lock,design,bench,coverage,mutants -j "$port_threads" --out build/ci/signoff_port
   step unit_port     python3 tests/unit/port/run.py
   step unit_top      bash tests/unit/top/run.sh
 }

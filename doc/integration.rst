@@ -30,12 +30,8 @@ integration reads (LEF, both Liberty views and both SDCs) are committed in
 views that ``make handoff`` writes again. The netlist is 8.6 MB and is not
 committed.
 
-Release 2.0 is a new base-layer revision with the function and registers
-of release 1.1, so the register FRAME and the revision 0x02 in ID are part
-of its sources. Its die is smaller (Datasheet, section 12), so its LEF,
-views and pin positions differ from release 1.x. Releases 1.0 and 1.1 are
-built from commit d09fa3c, where ``make signoff`` builds release 1.0 and
-applies ECO 1 to it (Weyburn-RCX ECO 1 Notes).
+These notes describe release 2.0, whose ID reads 0x5243_5802. Releases 1.0
+and 1.1 are built from commit d09fa3c, whose documents describe them.
 
 The hand-off views are listed below.
 
@@ -109,6 +105,16 @@ Clock      Mode func        Mode shift      Uncertainty (setup, hold)
 clk_dsp    1062.5 MHz       100 MHz         28 ps, 8 ps
 pclk       100 MHz          100 MHz         28 ps, 8 ps
 =========  ===============  ==============  ==================================
+
+Either clock may run slower than in the table, in any ratio to the other, and
+the function and the ordering rules hold. Figures stated with the nominal
+clocks, such as the age of FRAME, the step k of a timed commit and times in
+ns, hold only there.
+
+Outside reset, pclk may stop between APB accesses while COMMIT.PENDING reads
+0, and clk_dsp may stop while playback is stopped and both ports have
+drained. A stop only delays the handshakes, and the lags of STATUS and FRAME
+are counted in pclk edges.
 
 The chip clock tree must treat the clk_dsp and pclk pins as sinks that carry
 the macro's own insertion delay. The Liberty views give it at each corner as
@@ -233,8 +239,7 @@ A commit carries the whole staged set, and the set keeps its values, so only
 changed registers need writing. Playback is started as follows.
 
 1. Release both resets after their minimum lengths and wait until
-   STATUS.DSP_RESET reads 0. ID reads 0x5243_5802 (releases 1.1 and 2.0)
-   or 0x5243_5801 (release 1.0).
+   STATUS.DSP_RESET reads 0. ID reads 0x5243_5802.
 2. Write SLOT_CFG, NCO_FREQ and GAIN, and CTRL with PORT_EN and SLOT_EN.
 3. Write COMMIT with GO set (0x1) and poll COMMIT until PENDING reads 0.
 4. Let the DMA preload every band until its flag falls (section 9).
@@ -254,7 +259,7 @@ frame index, followed by COMMIT with GO and TIMED set (0x3). A frame lasts
 16 clk_dsp cycles (15.06 ns), and the index wraps every 65,536 frames
 (987 us).
 
-In releases 1.1 and 2.0 software reads the index in FRAME. It reads FRAME until
+Software reads the index in FRAME. It reads FRAME until
 VALID is 1, writes COMMIT_FRAME with FRAME + 11 and then COMMIT with 0x3,
 the three accesses back to back, and the change applies at the boundary of
 frame FRAME + 11 exactly. Each further 15.06 ns between the read and the
@@ -262,12 +267,7 @@ COMMIT write adds one frame to the step (Weyburn-RCX Interface, section 2).
 After a ``play_start``, FRAME shows the restarted count from the read that
 starts 9 pclk cycles after a read of STATUS.RUNNING = 1.
 
-Release 1.0 has no FRAME, so software derives its target there from the
-time of ``play_start`` and the frame timing of the Datasheet, section 3. The
-request takes up to one pclk cycle to leave the register, two clk_dsp
-synchronizer stages and four steady cycles, about two frames in all, so a
-target at least four frames ahead of its own estimate is safe. In both
-releases a timed commit that misses its frame applies only after the next
+A timed commit that misses its frame applies only after the next
 wrap. Until then PENDING stays set and every staged write is refused, and
 only a reset cancels the commit.
 
@@ -297,8 +297,8 @@ A band plays one stream word every 64 cycles, and the eight bands together one
 word every 8 cycles. The stream accepts at most one word every 2 cycles, which
 leaves the DMA a factor of four in hand. ``fifo_below_half[b]`` is high while
 band b holds fewer than 128 words, and the DMA should send words for a band
-while its flag is high. When the flag rises the band still holds 128 words,
-8,192 cycles (7.7 us) of samples, which bounds the DMA's response time. All
+while its flag is high. When the flag rises the band still holds 127 words,
+8,128 cycles (7.6 us) of samples, which bounds the DMA's response time. All
 eight bands drain in lockstep while playback runs, routed or not, and all of
 them must be fed.
 
@@ -464,5 +464,5 @@ The limits below stand at this checkout.
   as not applicable and traces metal and vias to the cells' pins.
 * A word for a full band stalls every band (section 9), and a timed commit
   that misses its frame holds PENDING for a whole wrap of the frame index
-  (section 8.2). Releases 1.1 and 2.0 give software the index in FRAME, so only a
-  late commit or a restart between the read and the target frame misses.
+  (section 8.2). Software has the index in FRAME, so only a late commit or a
+  restart between the read and the target frame misses.

@@ -110,16 +110,14 @@ Offset    Name          Access  Fields
 0x004     COMMIT        W, R    [0] GO (W) or PENDING (R), [1] TIMED, [2] FLUSH
 0x008     STATUS        R       see below
 0x00C     COMMIT_FRAME  staged  [15:0] target frame index of a timed commit
-0x010     FRAME         R       [15:0] frame index, [16] VALID (release 1.1 on)
+0x010     FRAME         R       [15:0] frame index, [16] VALID
 0x040+4s  SLOT_CFG(s)   staged  [2:0] BAND, [11:8] CHANNEL (s = 0 to 7)
 0x080+4s  NCO_FREQ(s)   staged  [31:0] frequency word (s = 0 to 7)
 0x0C0+4p  GAIN(p)       staged  [15:0] gain (p = 0, 1), reset value 1024
 0x0FC     ID            R       0x5243_5802
 ========  ============  ======  ==============================================
 
-The low byte of ID is the revision. Release 1.0 reads 0x5243_5801 and has no
-FRAME register, so a read of 0x010 there ends with ``apb_pslverr``. Releases
-1.1 and 2.0 read 0x5243_5802.
+The low byte of ID is the revision.
 
 Every staged field resets to zero except GAIN. SLOT_EN bits 0 to 3 belong to
 port 0 and bits 4 to 7 to port 1. A write to COMMIT with GO set starts a
@@ -129,7 +127,8 @@ of the last commit that was started.
 
 PENDING is set at the edge that completes a write with GO. It clears when the
 handshake has finished and the acknowledge has returned to zero, when the
-pclk side sees DSP_RESET, and at ``presetn``.
+pclk side sees DSP_RESET, and at ``presetn``. With the nominal clocks PENDING
+clears at most 9 pclk cycles (90 ns) after the edge that applies the commit.
 
 FRAME returns the frame index of the sequencer (Datasheet, section 3) in
 bits 15:0, as a copy held in the pclk domain, and VALID in bit 16. The copy
@@ -295,9 +294,6 @@ Commit reaching clk_dsp near a boundary        Applied at the first boundary
                                                frame that is and uses TIMED
                                                with a frame taken from FRAME
                                                (section 2) for a known frame.
-                                               Release 1.0 has no FRAME and
-                                               leaves software to guess the
-                                               index from its own time base.
 Timed commit at FRAME + k                      Applied at the boundary of
                                                frame FRAME + k when k meets
                                                the rule of section 2.
@@ -438,8 +434,15 @@ Case                                           Outcome
                                                once.
 ``play_start`` while ARM is clear              Ignored, also while a commit
                                                that sets ARM is pending.
-``play_start`` at the edge applying ARM = 1    Accepted. A strobe sampled one
-                                               edge earlier is ignored.
+``play_start`` at the edge applying ARM = 1    Accepted. This is the edge
+                                               that ends the boundary cycle in
+                                               which the commit applies. A
+                                               strobe sampled one edge
+                                               earlier, at the edge that
+                                               begins that cycle, is ignored.
+                                               A FLUSH in the same commit is
+                                               judged as for a stopped block
+                                               and acts before frame 0.
 ``play_start`` during a clk_dsp reset          No effect once ``rst_dsp_n``
                                                has fallen.
 ``play_start`` meeting a due commit            The boundaries of the old count

@@ -186,11 +186,13 @@ frame at which it is due is played in that word slot, provided the words
 ahead of it in its band have been accepted too and no word for a full band
 is ahead of it in the skid buffer. Such a word stops the skid buffer (see
 4.1), so a word behind it can miss its word slot however early it was
-accepted, and it is then handled as a late word. A word accepted after that
-boundary is late. For a word accepted within the 48 cycles before its due
+accepted, and it is then handled as a late word. A word accepted at the edge
+that begins that boundary cycle, or later, is late. For a word accepted within the 48 cycles before its due
 boundary, either outcome may occur.
 
-While playback is stopped no band is read. Playback resumes where it stopped,
+While playback is stopped no sample is played. The read buffers still
+prefetch, and a word of a band with outstanding misses is discarded as it
+reaches its read buffer. Playback resumes where it stopped,
 also within a word. A stop inside a word that was replaced by zeros leaves
 its remaining samples zero when playback resumes. The sticky underflow and alignment-lost bits are cleared
 when playback starts, by a flush and by a clk_dsp reset.
@@ -312,10 +314,16 @@ and Q apart. The history of each branch is written once per frame. A tap
 whose frame comes before the port's last restart (play_start or port enable)
 counts as zero. The mask counter that tracks this has a reset.
 
-The 16 x TAPS coefficients h are 14-bit. ``model/gen_tables.py`` computes a
-windowed-sinc prototype of 16 x TAPS taps with its cutoff at half the channel
-spacing (a Hann window) and scales it so that the largest coefficient is
-8191. It writes them into ``rtl/rcx_tables_pkg.sv``.
+The 16 x TAPS coefficients h are 14-bit. They form a windowed-sinc
+prototype of N = 16 TAPS taps with its cutoff at half the channel spacing and
+a Hann window, scaled so that the largest coefficient is 8191:
+
+  h(i) = round(8191 p(i) / max |p|) for i = 0 to N - 1,
+
+  p(i) = sinc((i - (N - 1)/2) / 16) (0.5 - 0.5 cos(2 pi (i + 1) / (N + 1))),
+
+with sinc(x) = sin(pi x) / (pi x). ``model/gen_tables.py`` computes them and
+writes them into ``rtl/rcx_tables_pkg.sv``.
 
 10. Port gain, output and control
 =================================
@@ -341,7 +349,8 @@ The clk_dsp side captures the staged bus into a shadow register when its
 synchronized request rises. It applies the shadow at the first frame boundary
 at which the request has stayed high for at least four cycles since the
 capture, and, for a commit with TIMED set, whose frame index equals
-COMMIT_FRAME. If the request falls first, the shadow is dropped. The
+COMMIT_FRAME. The active set takes the shadow at the edge that ends that
+boundary cycle. If the request falls first, the shadow is dropped. The
 acknowledge then completes the four-phase handshake, and COMMIT.PENDING
 clears once it has returned to zero.
 
@@ -366,11 +375,12 @@ reset cancels the commit. A write with GO that completes without an
 error therefore does not show that the commit will apply.
 
 After a clk_dsp reset the frame counter starts at zero and runs, so the
-index is defined from the release on, and a play_start restarts it. Release
-1.1 makes the index readable in the register FRAME (Weyburn-RCX Interface,
-section 2), from which software picks COMMIT_FRAME. Release 1.0 has no such
-register, so there software can only estimate the index from its own time
-base.
+index is defined from the release on, and a play_start restarts it. Frame 0
+then starts at the fourth clk_dsp edge after ``rst_dsp_n`` rises, or the
+fifth when the release misses the recovery time of the synchronizer, one
+edge before ``s_axis_tready`` rises. The index is readable in the register
+FRAME (Weyburn-RCX Interface, section 2), from which software picks
+COMMIT_FRAME.
 
 The pclk side keeps its copy of the index current with a four-phase
 handshake of its own that runs without pause. The pclk side raises the
@@ -451,8 +461,7 @@ driven by ``scan_en``.
 11.2 Crossings
 --------------
 
-The signals below cross between pclk and clk_dsp. The frame index and its
-handshake are new in release 1.1.
+The signals below cross between pclk and clk_dsp.
 
 * the commit request, through a two-stage synchronizer into clk_dsp,
 * the acknowledge, through a two-stage synchronizer into pclk,

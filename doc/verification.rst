@@ -409,17 +409,20 @@ rcx_port     14   bit 9 of the cos factor stuck at 0  Only W(1) (cos 3784) has b
                                                       negative zero, a row of all ones whose
                                                       negate bit adds one back in the next row,
                                                       so every product is unchanged.
-rcx_port     22   a valid frame strobe no longer      ``busy`` is never set. A port that is
-                  sets ``busy``                       stopped or disabled at frame 1 or 2 of a
-                                                      start loses its clock while those frames
-                                                      are still inside, since no valid frame
-                                                      stands at the partition edge or output
-                                                      yet. They are lost, and leave stale at
-                                                      the next enable. The trace of V9 missed
-                                                      this, because r4_r6_port_enable changes
-                                                      ports only in windows of 50 frames or
-                                                      more. Caught by r6_busy_drain since
-                                                      release 2.0 (section 10).
+rcx_port     22   a valid frame strobe no longer      The change reaches the logic of ``busy``
+                  sets ``busy``                       alone, and the counter behind it still
+                                                      loads. ``busy`` of the partition rises
+                                                      one cycle late when a valid frame
+                                                      follows an idle port, and is unchanged
+                                                      otherwise. The top uses ``busy`` only
+                                                      ORed with the frame valid bit at the
+                                                      partition edge (gate request and flush
+                                                      refusal), which the sequencer loads with
+                                                      the strobe and holds for the 16 cycles
+                                                      of the frame, so it is high in that
+                                                      cycle. No port changes (V9,
+                                                      r4_r6_port_enable, and V12,
+                                                      r6_busy_drain).
 rcx_port     104  port gain of a frame loaded in      The gain is taken at the last cycle
                   every cycle but the strobe cycle    before the frame moves on instead of at
                                                       the strobe. The top loads the gain only
@@ -455,8 +458,8 @@ R2     gatesim and the four-state run              V6 pass at both levels, four-
 R3     r3_restart                                  V1 pass
 R4     r4_r6_port_enable                           V1 pass
 R5     workload, over two laps of every FIFO       V1 pass
-R6     r6_busy_drain (rcx_port), r4_r6_port_enable  V12 pass, fails with ``busy`` never set
-                                                   (V14)
+R6     r6_busy_drain (rcx_port), r4_r6_port_enable  V12 pass, r6_busy_drain fails with
+                                                   ``busy`` never set (V14)
 R7     r7_commit_resets (section 4), reset_edges,  V1 and V2 pass
        rcx_apb_monitor
 R8     r8_resets, reset_edges, rcx_stream_monitor  V1 and V2 pass
@@ -579,15 +582,17 @@ stale when it is enabled again.
 With ``busy`` never set (V14), r6_busy_drain fails at its cycle 1788, where
 both ports miss sample 0 of frame 0, and the other eleven runs pass. The
 frozen frames then leave 208 cycles (port 0) and 248 cycles (port 1) before
-their enables. With the case, mutant 23 of the partition draw (the same
-change as number 22 of section 7) is caught.
+their enables. Mutant 23 of the partition draw is a weaker change, the same
+as number 22 of section 7. It holds the load condition at 0 in the logic of
+``busy`` alone, so ``busy`` rises one cycle late, and it survives
+r6_busy_drain too, for the reason that section 7 gives.
 
 The mutant results are listed below.
 
 ===========  ====  ================  ======================  =========================
 Level        Run   Draw of 30        Draw of 20 (control)    Survivors
 ===========  ====  ================  ======================  =========================
-rcx_port     V12   29 caught         18 caught               14, 104, 105
+rcx_port     V12   28 caught         18 caught               14, 23, 104, 105
 weyburn_rcx  V13   30 caught         19 caught               109
 ===========  ====  ================  ======================  =========================
 
@@ -600,6 +605,8 @@ Level        Survivor  Section 7       Change
 ===========  ========  ==============  ======================================
 rcx_port     14        rcx_port 14     bit 9 of the cos factor in one Booth
                                        negate term
+rcx_port     23        rcx_port 22     load condition of ``busy`` held at 0
+                                       in the logic of ``busy`` alone
 rcx_port     104       rcx_port 104    port gain loaded in every cycle but
                                        the strobe cycle
 rcx_port     105       rcx_port 105    ``out_valid`` of slot 1 kept over
@@ -620,6 +627,6 @@ The items below were not shown by the runs of this document.
 * A reset alone at its minimum length from a random start. The bench asserts
   both resets at power-up, and while one domain still holds random state the
   specification defines no outcome for the other.
-* The four surviving mutants of section 10, which change no port of
+* The five surviving mutants of section 10, which change no port of
   weyburn_rcx or stay within the bounds of the specification.
 * A one-hot check of the band selects at the ports, section 5.

@@ -1,18 +1,18 @@
 name,figure,value
 rcx_port,bench_samples_per_port_cycle,1
 rcx_port,bench_start_latency_cycles,60
-rcx_port,cell_area_um2,3760.91
+rcx_port,cell_area_um2,3760.98
 rcx_port,core_area_um2,6538.69
 rcx_port,die_area_um2,6923.02
 rcx_port,excepted_endpoints,0
 rcx_port,exceptions,4
-rcx_port,hold_slack_ns,0.010127
+rcx_port,hold_slack_ns,0.009671
 rcx_port,period_ns,0.941
-rcx_port,power_mw,15.6904
-rcx_port,setup_slack_ns,0.055271
+rcx_port,power_mw,15.6919
+rcx_port,setup_slack_ns,0.05342
 rcx_port,synth_cells,28586
 rcx_port,timed_endpoints,12580
-rcx_port,wire_length_um,91726.3
+rcx_port,wire_length_um,91761
 weyburn_rcx,bench_samples_per_port_cycle,1
 weyburn_rcx,bench_start_latency_cycles,60
 weyburn_rcx,cell_area_um2,2482.77

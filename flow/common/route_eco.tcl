@@ -205,6 +205,113 @@ if {[info exists ::env(ROUTE_ECO_CLOCK_LEAVES)]} {
 }
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# With ROUTE_ECO_PORT_BUFFERS set, every signal port that meets a cell other
+# than a buffer gets a BUFx2 beside its pin, because sign-off wants a buffer
+# at each port that switches. A scan input whose first flop changed when the
+# chains were reordered after the tree can lose the hold buffer that stood
+# there.
+if {[info exists ::env(ROUTE_ECO_PORT_BUFFERS)] && $::env(ROUTE_ECO_PORT_BUFFERS)} {
+  set port_master [$db findMaster BUFx2_ASAP7_75t_R]
+  set row         [expr {round(0.27 * $dbu)}]
+  set core        [$block getCoreArea]
+  set added       0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {($input || [$iterm isOutputSignal])
+          && ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set name   [regsub -all {[^A-Za-z0-9_]+} [$bterm getName] _]
+    set buffer [odb::dbInst_create $block $port_master route_eco_port_buffer_$name]
+    set inner  [odb::dbNet_create $block route_eco_port_net_$name]
+    if {$input} {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+    }
+    dict for {supply_name supply} $supplies {
+      [$buffer findITerm $supply_name] connect $supply
+    }
+
+    # The nearest free site to the pin, inside the core, in the orientation
+    # of its row
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+    set x [expr {[$core xMin] + round(($x - [$core xMin]) / double($site)) * $site}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+    set y [expr {[$core yMin] + $row * int(($y - [$core yMin]) / $row)}]
+    set placed 0
+    foreach rows {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8} {
+      set target_y [expr {$y + $rows * $row}]
+      set spans {}
+      foreach candidate [$block getRows] {
+        if {[lindex [$candidate getOrigin] 1] == $target_y} {
+          set box [$candidate getBBox]
+          lappend spans [list [$box xMin] [$box xMax] [$candidate getOrient]]
+        }
+      }
+      foreach step {0 1 -1 2 -2 4 -4 8 -8 12 -12 16 -16 24 -24 32 -32} {
+        set target_x [expr {$x + $step * $site}]
+        set orient ""
+        foreach span $spans {
+          lassign $span span_min span_max span_orient
+          if {$target_x >= $span_min && $target_x + [$port_master getWidth] <= $span_max} {
+            set orient $span_orient
+          }
+        }
+        if {$orient eq ""} {
+          continue
+        }
+        $buffer setOrient $orient
+        $buffer setLocation $target_x $target_y
+        if {![eco_overlaps $block $buffer $target_x]} {
+          $buffer setLocation $target_x $target_y
+          set placed 1
+          break
+        }
+      }
+      if {$placed} {
+        break
+      }
+    }
+    if {!$placed} {
+      utl::error FLW 976 "route eco: no room for the buffer of [$bterm getName]"
+    }
+    $buffer setPlacementStatus FIRM
+    foreach changed [list $net $inner] {
+      if {$changed ni $nets} {
+        lappend nets $changed
+      }
+    }
+    puts "route eco: [$bterm getName] buffered by [$buffer getName]"
+    incr added
+  }
+  puts "route eco: $added port buffers"
+}
+
+# ----------------------------------------------------------------------------
 # Nets routed again
 # ----------------------------------------------------------------------------
 foreach net $nets {

@@ -15,3 +15,6 @@ TOP_ROUTE_ECO_RESIZE =
 
 # Clock sinks moved onto a new leaf buffer, one comma-separated group each
 TOP_ROUTE_ECO_CLOCK_LEAVES =
+
+# A buffer beside every signal port that meets a cell other than a buffer
+TOP_ROUTE_ECO_PORT_BUFFERS = 1

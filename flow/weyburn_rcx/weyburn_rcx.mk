@@ -66,8 +66,9 @@ weyburn_rcx_cts:
 weyburn_rcx_route:
 	$(TOP_MAKE) route
 
-# With no list the routed database stays as it is.
-TOP_ROUTE_ECO_LISTS = $(strip $(TOP_ROUTE_ECO_CELLS) $(TOP_ROUTE_ECO_RESIZE) $(TOP_ROUTE_ECO_CLOCK_LEAVES))
+# With no list and no port buffers the routed database stays as it is.
+TOP_ROUTE_ECO_LISTS = $(strip $(TOP_ROUTE_ECO_CELLS) $(TOP_ROUTE_ECO_RESIZE) $(TOP_ROUTE_ECO_CLOCK_LEAVES) \
+                        $(TOP_ROUTE_ECO_PORT_BUFFERS))
 
 weyburn_rcx_route_eco:
 	test -f $(TOP_RESULTS)/5_route_pre_eco.odb || \
@@ -76,7 +77,7 @@ weyburn_rcx_route_eco:
 	$(if $(TOP_ROUTE_ECO_LISTS),$(TOP_MAKE) run RUN_SCRIPT=$(RCX_ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
 	  ROUTE_ECO_IN=$(TOP_RESULTS)/5_route_pre_eco.odb ROUTE_ECO_OUT=$(TOP_RESULTS)/5_route.odb \
 	  ROUTE_ECO_CELLS='$(TOP_ROUTE_ECO_CELLS)' ROUTE_ECO_RESIZE='$(TOP_ROUTE_ECO_RESIZE)' \
-	  ROUTE_ECO_CLOCK_LEAVES='$(TOP_ROUTE_ECO_CLOCK_LEAVES)')
+	  ROUTE_ECO_CLOCK_LEAVES='$(TOP_ROUTE_ECO_CLOCK_LEAVES)' ROUTE_ECO_PORT_BUFFERS='$(TOP_ROUTE_ECO_PORT_BUFFERS)')
 
 weyburn_rcx_final:
 	$(TOP_MAKE) finish

@@ -59,7 +59,7 @@ carries ``sdf_cond : "early"``, because sta merges two arcs that are equal
 in pins, type and conditions. A tool that keeps both takes the later for
 setup and the earlier for hold. ``scripts/check_views.sh`` compares every
 port figure of both views with flat timing of the routed levels, and all 466
-agree within 5 ps at SS and FF (T14, largest 4.2 ps and 5.0 ps).
+agree within 5 ps at SS and FF (N08, largest 2.9 ps and 2.3 ps).
 
 The views hold scalar checks and lumped-load output tables, so their
 figures stand for a sharp edge at the input pins and a short net behind the
@@ -451,12 +451,11 @@ The limits below stand at this checkout.
   ``make signoff`` of the release flow, rebuilt P07 and T14 byte for byte
   and gave SIGNOFF PASS at both levels. The outline and bump figures did
   not change from T12.
-* A partition scan output whose net inside the partition runs from its
-  last flop to the pin sits at the 5 ps tolerance of the view check at FF.
-* Each partition starts at 56.9% after scan, above the plan's 55%, because
-  the 54% outline leaves no more room once every top strip is at its minimum.
-* The block is about 73,450 cells after synthesis (T01, P02) against a
-  planned 51,000, at TAPS = 3.
+* Each partition starts at 55.0% after scan with its spare cells, at the
+  plan's limit, because the 54% outline leaves no more room once every top
+  strip is at its minimum.
+* The block is about 69,350 cells after synthesis (rcx_port 28,586 twice and
+  the top 12,181) against a planned 51,000, at TAPS = 3.
 * The SRAM model is typical only, so every timing and power figure through an
   SRAM is an estimate, and the GDS holds no SRAM layout.
 * No run measures the pclk insertion delay. The Liberty views give it.

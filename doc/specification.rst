@@ -585,7 +585,7 @@ rails, M5 and M6 straps, M7 straps that are the partition's supply pins, and
 M8 and M9 straps at the top only. In the partition both nets alternate on M7
 every 5.4 um, and the outermost strap of each net lies 6.1 um from its edge
 of the core. The top is fed at bumps under 16 um pads, 36 um apart on each
-rail (28 VDD and 18 VSS pads).
+rail (21 VDD and 12 VSS pads).
 
 The partition's tree is built by the tree builder from its clock pin in the
 middle of its channel edge, with its clock gates beside the pin. The top's

@@ -325,29 +325,29 @@ other section refers to this one.
 =========================================  ==============================  ======
 Figure                                     Value                           Source
 =========================================  ==============================  ======
-Die outline                                237.60 x 118.80 um (2:1)        N05
-Core, 1.08 um margin on each side          235.44 x 116.64 um              N05
-Flat starting utilization                  53.9%                           N05
-Partition outline (u_port0, u_port1)       124.47 x 55.62 um               N04
+Die outline                                237.60 x 118.80 um (2:1)        N08
+Core, 1.08 um margin on each side          235.44 x 116.64 um              N08
+Flat starting utilization                  53.9%                           N08
+Partition outline (u_port0, u_port1)       124.47 x 55.62 um               N07
 ``clk_dsp`` pin, south edge, M5            x = 5.004 um                    10.1
 ``rst_dsp_n`` pin, south edge, M5          x = 5.484 um                    10.1
 Other south pins                           x = 5.964 to 101.224 um         10.1
 DAC port 0 pins, east edge                 y = 59.40 to 118.80 um          10.1
 DAC port 1 pins, east edge                 y = 0 to 59.40 um               10.1
-clk_dsp insertion, SS, latest              257.9 ps                        N05
-clk_dsp insertion, FF, latest              178.9 ps                        N05
-clk_dsp skew, SS and FF                    62.7 ps, 47.0 ps                N05
-Partition mean insertion from its pin, SS  102.4 ps at a 20 ps pin slew    N04
+clk_dsp insertion, SS, latest              262.7 ps                        N08
+clk_dsp insertion, FF, latest              182.6 ps                        N08
+clk_dsp skew, SS and FF                    61.2 ps, 47.3 ps                N08
+Partition mean insertion from its pin, SS  102.7 ps at a 20 ps pin slew    N07
 Bump pitch for each rail, pad size         36 um, 16 um                    T12
 Bumps over the die                         21 VDD, 12 VSS                  10.2
 M8 and M9 strap pitch for each net         9 um                            T12
-Static IR drop, top, VDD and VSS           0.54%, 0.86%                    C03
-Static IR drop, partition, VDD and VSS     0.46%, 0.41%                    P07
-Standard-cell power at TT, sustained       40.88 mW                        C03
-Standard-cell power at TT, idle, partial   1.81 mW, 19.43 mW               C03
+Static IR drop, top, VDD and VSS           0.53%, 0.80%                    N08
+Static IR drop, partition, VDD and VSS     0.50%, 0.46%                    N07
+Standard-cell power at TT, sustained       34.94 mW                        N08
+Standard-cell power at TT, idle, partial   1.50 mW, 16.56 mW               N08
 SRAM power at TT (estimate)                8 x 0.8 mW                      T12
-Scan chain lengths, chains 0 to 5          1,320 to 1,355 flops            N05
-Scan chain lengths, chains 6, 7 and 8      1,631, 1,631 and 427 flops      N05
+Scan chain lengths, chains 0 to 5          1,320 to 1,355 flops            N07
+Scan chain lengths, chains 6, 7 and 8      1,672, 1,590 and 427 flops      N08
 =========================================  ==============================  ======
 
 Insertion is measured from the clk_dsp pin over the registers of both levels.
@@ -447,10 +447,10 @@ database.
 
 The limits below stand at this checkout.
 
-* The figures of section 10 come from runs P07, T12 and C03. C03, a clean
-  ``make signoff`` of the release flow, rebuilt P07 and T14 byte for byte
-  and gave SIGNOFF PASS at both levels. The outline and bump figures did
-  not change from T12.
+* The figures of section 10 come from runs N07 and N08 of release 2.0,
+  which gave SIGNOFF PASS at both levels, except the bump pitch, the strap
+  pitch and the SRAM estimate, which are unchanged from T12. The
+  partition's VDD drop takes 99% of its 0.5% share.
 * Each partition starts at 55.0% after scan with its spare cells, at the
   plan's limit, because the 54% outline leaves no more room once every top
   strip is at its minimum.

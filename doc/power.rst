@@ -18,17 +18,11 @@ slot, a disabled port and a stopped playback stop their clocks at their
 clock gates, so the idle and partial workloads draw a fraction of the
 sustained power.
 
-The figures in this document come from the routed databases of run T12
-(weyburn_rcx) and run P07 (rcx_port), and every table names its run. They
-are written by ``make power_report`` (``scripts/power_report.sh``), whose
-output is kept in ``runs/t12_power_report.txt``. The release build C03, a
-clean ``make signoff`` of commit cceb662, holds P07's partition and a new
-top (T14) with buffers at the partition outputs and four-buffer port
-branches. Its report (``runs/c03_power_report.txt``) gives 40.882 mW
-sustained, 1.811 mW idle (4.4%) and 19.432 mW partial (47.5%), within 0.4%
-of T12 in every workload, and signoff's IR drop of the top is unchanged at
-0.54% (VDD) and 0.86% (VSS). The tables below keep T12's figures, and the
-figures must be written again whenever the databases change (section 8).
+The figures in this document come from the routed databases of release
+2.0, run N08 (weyburn_rcx) and run N07 (rcx_port), and every table names its
+run. They are written by ``make power_report`` (``scripts/power_report.sh``),
+whose output is kept in ``runs/n08_power_report.txt``, and they must be
+written again whenever the databases change (section 8).
 
 2. Measurement
 ==============
@@ -60,43 +54,45 @@ them is an estimate.
 3. Standard-cell power
 ======================
 
-The standard-cell power of each level at TT is given below in mW (runs T12
-and P07). The top level is the total less both partitions and the SRAMs.
+The standard-cell power of each level at TT is given below in mW (runs N08
+and N07). The top level is the total less both partitions and the SRAMs.
 
 ==========  ========  ========  =========  =======  ======
 Workload    Level     Internal  Switching  Leakage  Total
 ==========  ========  ========  =========  =======  ======
-sustained   top       1.52      0.95       0.10     2.56
-sustained   u_port0   12.80     6.21       0.10     19.11
-sustained   u_port1   12.86     6.25       0.10     19.21
-sustained   all       27.18     13.40      0.30     40.88
-idle        top       0.86      0.51       0.11     1.48
-idle        u_port0   0.00      0.00       0.16     0.16
-idle        u_port1   0.00      0.00       0.16     0.16
-idle        all       0.86      0.51       0.43     1.81
-partial     top       1.37      0.84       0.10     2.31
-partial     u_port0   11.36     5.46       0.11     16.93
-partial     u_port1   0.02      0.01       0.16     0.19
-partial     all       12.75     6.31       0.37     19.43
+sustained   top       1.52      0.93       0.06     2.51
+sustained   u_port0   10.50     5.66       0.03     16.18
+sustained   u_port1   10.55     5.68       0.03     16.25
+sustained   all       22.56     12.26      0.12     34.94
+idle        top       0.86      0.49       0.07     1.41
+idle        u_port0   0.00      0.00       0.04     0.04
+idle        u_port1   0.00      0.00       0.04     0.04
+idle        all       0.86      0.49       0.15     1.50
+partial     top       1.36      0.81       0.06     2.23
+partial     u_port0   9.30      4.97       0.03     14.29
+partial     u_port1   0.00      0.00       0.04     0.05
+partial     all       10.65     5.78       0.14     16.56
 ==========  ========  ========  =========  =======  ======
 
 In idle both partitions draw leakage only, because their clocks stop at the
-port gates. In partial the disabled port 1 draws 0.03 mW beyond its leakage.
-The SLVT clock trees raise the leakage from 0.25 to 0.30 mW in the
-sustained workload (T08 and P05 against T12 and P07).
+port gates. In partial the disabled port 1 draws 0.004 mW beyond its
+leakage. The sustained figure is 14.5% below release 1.x's 40.88 mW (C03),
+nearly all of it in the partitions (16.2 mW each against 19.1 mW), and the
+leakage fell from 0.30 to 0.12 mW, with the SLVT share down from 23.5% to
+2.0%.
 
 4. SRAMs and totals
 ===================
 
 With the SRAMs at 0.8 mW each the block draws the totals below (estimates,
-runs T12 and P07).
+runs N08 and N07).
 
 ==========  ==================  ==========  ==============
 Workload    Standard cells, mW  SRAMs, mW   Total, mW
 ==========  ==================  ==========  ==============
-sustained   40.88               6.40        47.28
-idle        1.81                6.40        8.21
-partial     19.43               6.40        25.83
+sustained   34.94               6.40        41.34
+idle        1.50                6.40        7.90
+partial     16.56               6.40        22.96
 ==========  ==================  ==========  ==============
 
 The SRAM Liberty itself gives 23.91 mW for the eight at TT in every
@@ -105,15 +101,15 @@ workload. That figure is not used here.
 5. Idle and partial power
 =========================
 
-The ratios to the sustained standard-cell power of 40.88 mW are given below.
+The ratios to the sustained standard-cell power of 34.94 mW are given below.
 The verdicts are those of ``scripts/power_ratio.sh``, which measures the
-same runs (T12 and P07).
+same runs (N08 and N07).
 
 ==========  ======  =====  =====  ======
 Workload    mW      Ratio  Limit  Result
 ==========  ======  =====  =====  ======
-idle        1.81    4.4%   15%    met
-partial     19.43   47.5%  55%    met
+idle        1.50    4.3%   15%    met
+partial     16.56   47.4%  55%    met
 ==========  ======  =====  =====  ======
 
 6. Static IR drop
@@ -122,8 +118,8 @@ partial     19.43   47.5%  55%    met
 The drop is read from signoff's own ir check of each level. Each check takes
 the currents of the same run's power check, on the sustained bench test
 (``test=workload``, mode func, corner TT, 0.70 V). The top is fed at the
-bumps of its ``[power]`` table, 280 points on VDD and 180 on VSS, and the
-partition over its own M7 pin shapes, 39 on each net. The 2.5% per
+bumps of its ``[power]`` table, 210 points on VDD and 120 on VSS, and the
+partition over its own M7 pin shapes, 33 on VDD and 36 on VSS. The 2.5% per
 rail is shared as 2.0% for the top and 0.5% for rcx_port, and the drops of
 the two levels add.
 
@@ -138,29 +134,32 @@ The drop of each level and rail is given below.
 ====  ===========  ===  =====  =====  =====  ========  ========
 Rail  Level        Run  mV     %      Share  Of share  Of 2.5%
 ====  ===========  ===  =====  =====  =====  ========  ========
-VDD   weyburn_rcx  T12  3.77   0.539  2.0%   27%       22%
-VDD   rcx_port     P07  3.20   0.457  0.5%   91%       18%
-VDD   both                     0.997  2.5%             40%
-VSS   weyburn_rcx  T12  6.03   0.862  2.0%   43%       34%
-VSS   rcx_port     P07  2.90   0.414  0.5%   83%       17%
-VSS   both                     1.276  2.5%             51%
+VDD   weyburn_rcx  N08  3.70   0.528  2.0%   26%       21%
+VDD   rcx_port     N07  3.48   0.497  0.5%   99%       20%
+VDD   both                     1.025  2.5%             41%
+VSS   weyburn_rcx  N08  5.56   0.795  2.0%   40%       32%
+VSS   rcx_port     N07  3.24   0.463  0.5%   93%       19%
+VSS   both                     1.258  2.5%             50%
 ====  ===========  ===  =====  =====  =====  ========  ========
+
+The partition's VDD drop uses 99% of its 0.5% share, against 91% in
+release 1.x (P07), so it has almost no margin left.
 
 The rows for both levels add each level's worst drop, wherever it lies, so
 they bound the drop that any cell sees. A partition cell sees the top's drop
-at its partition plus the partition's own, which is smaller (runs T12 and
-P07).
+at its partition plus the partition's own, which is smaller (runs N08 and
+N07).
 
 ====  =========  ========================  =====================  =======  =====
 Rail  Partition  Top at the partition, mV  Partition's worst, mV  Sum, mV  Sum %
 ====  =========  ========================  =====================  =======  =====
-VDD   u_port0    1.22                      3.20                   4.42     0.631
-VDD   u_port1    2.75                      3.20                   5.95     0.850
-VSS   u_port0    0.97                      2.90                   3.87     0.553
-VSS   u_port1    1.23                      2.90                   4.13     0.590
+VDD   u_port0    1.04                      3.48                   4.52     0.646
+VDD   u_port1    2.28                      3.48                   5.76     0.823
+VSS   u_port0    2.96                      3.24                   6.20     0.886
+VSS   u_port1    1.97                      3.24                   5.21     0.744
 ====  =========  ========================  =====================  =======  =====
 
-The top's ir run carries 69.88 mW. Each partition counts with the 18.50 mW
+The top's ir run carries 64.21 mW. Each partition counts with the 15.69 mW
 of its own run, and the eight SRAMs with 30.31 mW as given above. The SRAM
 currents rest on the typical-only model, so the top's drop is an estimate
 on the safe side.
@@ -175,34 +174,35 @@ out. Locations are in um in each level's own coordinates.
 ====  ===========  ===  =====  ================================  ================
 Rail  Level        Run  mV     Instance                          Location
 ====  ===========  ===  =====  ================================  ================
-VDD   weyburn_rcx  T12  3.77   ``u_band_fifo_0/u_sram/u_macro``  (12.68, 104.16)
-VDD   weyburn_rcx  T12  3.68   ``u_band_fifo_1/u_sram/u_macro``  (44.41, 104.16)
-VDD   weyburn_rcx  T12  3.62   ``u_xbar/_2123_``                 (62.59, 64.53)
-VSS   weyburn_rcx  T12  6.03   ``u_band_fifo_0/u_sram/u_macro``  (12.68, 103.78)
-VSS   weyburn_rcx  T12  5.10   ``u_band_fifo_4/u_sram/u_macro``  (12.68, 41.81)
-VSS   weyburn_rcx  T12  4.33   ``u_band_fifo_1/u_sram/u_macro``  (44.41, 103.78)
-VDD   rcx_port     P07  3.20   ``clkbuf_4_13_0_clk_dsp_regs``    (97.15, 48.33)
-VDD   rcx_port     P07  3.20   ``clkbuf_4_12_0_clk_dsp_regs``    (96.17, 47.25)
-VDD   rcx_port     P07  3.04   ``clkload9``                      (96.71, 47.25)
-VSS   rcx_port     P07  2.90   ``clkbuf_4_12_0_clk_dsp_regs``    (96.17, 46.98)
-VSS   rcx_port     P07  2.89   ``clkbuf_4_13_0_clk_dsp_regs``    (97.15, 48.06)
-VSS   rcx_port     P07  2.88   ``clkbuf_leaf_46_clk_dsp_regs``   (112.91, 56.70)
+VDD   weyburn_rcx  N08  3.70   ``u_band_fifo_2/u_sram/u_macro``  (61.13, 96.86)
+VDD   weyburn_rcx  N08  3.62   ``clkbuf_1_1__f_clk_dsp``         (48.38, 74.25)
+VDD   weyburn_rcx  N08  3.57   ``clkload0``                      (48.60, 74.25)
+VSS   weyburn_rcx  N08  5.56   ``u_band_fifo_0/u_sram/u_macro``  (12.68, 96.48)
+VSS   weyburn_rcx  N08  5.33   ``clksram_u_band_fifo_1``         (34.34, 117.72)
+VSS   weyburn_rcx  N08  5.08   ``clksram_u_band_fifo_0``         (22.73, 117.72)
+VDD   rcx_port     N07  3.48   ``u_polyphase/history_i[1][247]`` (122.74, 5.67)
+VDD   rcx_port     N07  3.48   ``u_polyphase/_08401_``           (123.09, 5.67)
+VDD   rcx_port     N07  3.47   ``u_polyphase/history_i[1][230]`` (122.47, 5.67)
+VSS   rcx_port     N07  3.24   ``clkbuf_leaf_93_clk_dsp_regs``   (78.62, 3.24)
+VSS   rcx_port     N07  3.17   ``u_polyphase/history_q[0][161]`` (78.95, 3.24)
+VSS   rcx_port     N07  3.07   ``u_polyphase/_08289_``           (78.33, 3.24)
 ====  ===========  ===  =====  ================================  ================
 
-The top's worst drop on both rails is at the western SRAMs, which carry the
-largest assumed current. The partition's worst drop is on its clock
-buffers.
+The top's worst drop is at the SRAMs, which carry the largest assumed
+current, and at the clock buffers of the SRAM field. The partition's worst
+drop lies in the polyphase filter at its east and south edges. The
+partition's flop names are given without their ``$_DFF_P_`` suffix.
 
 8. Writing the figures again
 ============================
 
-``make power_report TOP_RUN=T12 PORT_RUN=P07`` writes every figure above into
+``make power_report TOP_RUN=N08 PORT_RUN=N07`` writes every figure above into
 ``build/power_report/power_report.txt``, with the run names given. It runs
 ``scripts/power_ratio.sh`` on the databases in ``build/`` in a tree of links
 of its own, and then reads the results of the last whole signoff run of
-each level. It took 9 minutes on 3 threads for T08 and P05, 7 of them to
-build the gate-level simulation, and 11 minutes for T12 and P07 on a loaded
-machine. With ``--report-only`` it reads the last
+each level. It took 18 minutes for N08 and N07 on a loaded machine, most
+of them to build the gate-level simulation. With ``--report-only`` it reads
+the last
 measurement again in about a second.
 
 The report fails, without figures, when an input is missing or unreadable.

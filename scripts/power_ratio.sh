@@ -184,13 +184,13 @@ done
 # ----------------------------------------------------------------------------
 # Writes the POWER line of one dump to DIR/result.txt and fails without it.
 measure() {
-  local vcd=$1 dir=$2
+  local vcd=$1 dir=$2 spefs=${3:-"- $top_spef u_port0 $port_spef u_port1 $port_spef"}
   mkdir -p "$dir"
   rm -f "$dir/result.txt"
   POWER_LIBERTY="$libraries $sram_library" \
   POWER_NETLISTS="$top_netlist $port_netlist" \
   POWER_TOP=weyburn_rcx \
-  POWER_SPEF="- $top_spef u_port0 $port_spef u_port1 $port_spef" \
+  POWER_SPEF="$spefs" \
   POWER_SDC=$sdc \
   POWER_SCOPE=tb_weyburn_rcx/dut \
   POWER_VCD=$vcd \
@@ -266,8 +266,10 @@ judge() {
     fi
 
     if ! awk -v m="$missing" -v n="$nets" -v l="$parasitics_limit_pct" 'BEGIN { exit !(100 * m <= l * n) }'; then
-      echo "FAIL power_${label}_parasitics $missing of $nets drivers without parasitics (at most $parasitics_limit_pct%)"
+      echo "FAIL power_${label}_parasitics $missing of $nets drivers with a load but without parasitics (at most $parasitics_limit_pct%)"
       failures=$((failures + 1))
+    else
+      echo "PASS power_${label}_parasitics $missing of $nets drivers with a load but without parasitics, $(field "$file" parasitics_unloaded) without a load apart (at most $parasitics_limit_pct%)"
     fi
   done
   [ ${#stdcell_mw[@]} -eq 3 ] || return 1
@@ -308,8 +310,9 @@ echo "  INFO the design as given $([ $verdict -eq 0 ] && echo passes || echo fai
 # ----------------------------------------------------------------------------
 # Wrong inputs
 # ----------------------------------------------------------------------------
-# Idle and sustained activity swapped must fail the idle ratio, and a dump
-# that holds no value changes must fail on annotation.
+# Idle and sustained activity swapped must fail the idle ratio, a dump that
+# holds no value changes must fail on annotation, and a netlist read without
+# the partitions' SPEF must fail on parasitics.
 echo "power_ratio selftest: idle and sustained activity swapped"
 swapped=$(judge "$out/idle/result.txt" "$out/sustained/result.txt" "$out/partial/result.txt")
 echo "$swapped" | sed 's/^/  /'
@@ -329,4 +332,12 @@ if [ -s "$empty/result.txt" ]; then
 else
   echo "  no power figure from the cut dump, which fails the check, see $empty/measure.log"
 fi
-echo "PASS power_ratio selftest: both wrong inputs failed"
+echo "power_ratio selftest: idle dump measured without the partitions' parasitics"
+bare=$out/selftest_bare
+measure "$out/idle/activity.vcd" "$bare" "- $top_spef"
+[ -s "$bare/result.txt" ] || { echo "FAIL power_ratio selftest: no power figure without the partitions' SPEF, see $bare/measure.log"; exit 1; }
+bare_result=$(judge "$out/sustained/result.txt" "$bare/result.txt" "$out/partial/result.txt")
+echo "$bare_result" | sed 's/^/  /'
+echo "$bare_result" | grep -q "^FAIL power_idle_parasitics" \
+  || { echo "FAIL power_ratio selftest: missing partition parasitics passed"; exit 1; }
+echo "PASS power_ratio selftest: all three wrong inputs failed"

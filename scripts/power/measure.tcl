@@ -27,12 +27,51 @@ read_sdc $::env(POWER_SDC)
 set_propagated_clock [all_clocks]
 
 # Drivers without parasitics
+# A driver without a load (an unused input, a CTS dummy load or a spare
+# cell's output) has no net in the SPEF, so it is counted apart, as in the
+# flat timing script.
 set report $::env(POWER_REPORT)
-report_parasitic_annotation > $report/parasitics.txt
-set handle [open $report/parasitics.txt]
-set parasitics_missing -1
-regexp {Found (\d+) unannotated drivers} [read $handle] -> parasitics_missing
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set handle [open $report/parasitics.txt w]
+puts -nonewline $handle $annotation
 close $handle
+
+set parasitics_missing -1
+set parasitics_unloaded 0
+if {[regexp {Found \d+ unannotated drivers} $annotation]} {
+  set parasitics_missing 0
+  set section ""
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
+      continue
+    }
+    if {$section eq "" || ![regexp {^ (\S+)$} $line -> name]} {
+      continue
+    }
+    if {$section eq "unannotated"} {
+      set net ""
+      if {[string first / $name] < 0} {
+        set net [get_nets -quiet $name]
+      } else {
+        set driver [get_pins -quiet $name]
+        if {$driver ne ""} {
+          set net [$driver net]
+        }
+      }
+      set terminals 0
+      if {$net ne "" && $net ne "NULL"} {
+        set terminals [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
+      }
+      if {$terminals < 2} {
+        incr parasitics_unloaded
+        continue
+      }
+    }
+    incr parasitics_missing
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Activity
@@ -113,5 +152,5 @@ report_power > $report/power.txt
 report_power -instances $srams >> $report/power.txt
 report_power -instances [get_cells {u_port0 u_port1}] >> $report/power.txt
 
-puts [format "POWER total_w %.6e sram_w %.6e macro_group_w %.6e srams %d nets %d nets_annotated %d parasitics_missing %d" \
-        $total_w $sram_w $macro_group_w [llength $srams] $nets $nets_annotated $parasitics_missing]
+puts [format "POWER total_w %.6e sram_w %.6e macro_group_w %.6e srams %d nets %d nets_annotated %d parasitics_missing %d parasitics_unloaded %d" \
+        $total_w $sram_w $macro_group_w [llength $srams] $nets $nets_annotated $parasitics_missing $parasitics_unloaded]

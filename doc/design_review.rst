@@ -251,23 +251,26 @@ B5     15% below 11,052 um2 is 9,394 um2, so an area of       low       The limi
 5. Results of the area plan on the layout
 =========================================
 
-The findings of section 4 were checked on the first full pass of release
-2.0, runs N04 (partition) and N05 (top). Their results are listed below.
-The top's own sign-off run was not complete when these were written.
+The findings of section 4 were checked on the second full pass of release
+2.0, runs N07 (partition) and N08 (top), which give SIGNOFF PASS at both
+levels. Their results are listed below.
 
 =====  =========================================================================
 Id     Result
 =====  =========================================================================
 B1     The slot_freq pins carry their own 250 ps budget. The partition's
-       sign-off run passes sdc, slack and clocks at +55.3 ps of setup at SS,
-       and flat timing of both levels reads +26.9 ps at SS.
+       sign-off run passes sdc, slack and clocks at +53.4 ps of setup at SS,
+       and flat timing of both levels reads +36.6 ps at SS.
 B2     The swap takes the rule from the mapped netlist and keeps 1,751 plain
        flops per partition. The scan flush passes on all nine chains of the
        routed netlists with each stage's inversion from the netlist.
 B3     At the top no flop qualifies, since the 28 that share a leader's
        clock net are synchronizer stages, which stay off the chains.
 B4     The clk_dsp chains hold 1,320 to 1,355 flops in the partitions and
-       1,631 at the top, 19.1% below the longest at most.
+       1,672 and 1,590 at the top, so the shortest lies 21.1% below the
+       longest, over the 20% of the plan (19.1% on N05). The top's reorder
+       after the tree moved 41 flops from chain 7 to chain 6. The miss stands
+       in ``signoff/pending``.
 B5     The cells entering placement are 9,192 um2 with the spares, under the
-       9,394 um2 bound (floorplan check on N05).
+       9,394 um2 bound (floorplan check on N08).
 =====  =========================================================================

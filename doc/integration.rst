@@ -377,7 +377,7 @@ The IR-drop analysis puts 16 um pads on a 36 um square grid for each rail,
 centred on the die and each at least half a pad inside its edges, with the
 VSS grid offset by half a pitch in both directions. The pitch is four M9
 strap pitches, so every pad covers a strap of its own net. On the die of
-N05 that gives 7 x 3 VDD and 6 x 2 VSS bumps.
+release 2.0 that gives 7 x 3 VDD and 6 x 2 VSS bumps.
 
 10.3 Spare cells
 ----------------

@@ -643,9 +643,9 @@ multiplier of 14 by 14 bits or more spans at least two pipeline stages.
 There is no multicycle or false path inside clk_dsp. The Vt plan is LVT for
 flops, SLVT for the clock trees and on critical paths, and SLVT at most 35%
 of the cells of each level. Hold repair aims 15 ps above zero. Extraction
-reads hold up to 9.7 ps (P05) and 15.4 ps (P06) below the tree stage's
-estimate, at 0.1% of endpoints 7.2 and 10.6 ps, and flat timing reads a
-partition's worst hold 4.3 ps below its own run.
+reads hold up to 9.4 ps below the tree stage's estimate in the partition
+and 16.2 ps at the top, at 0.1% of endpoints 7.5 and 12.4 ps (N07 and N08),
+and the repair after global routing covers the rest.
 
 15. Design status
 =================
@@ -658,9 +658,8 @@ d09fa3c.
 
 Release 2.0 carries ECO 1 in its sources and recovers area at its causes
 (section 16) on a smaller die (section 12). Its function and registers are
-those of release 1.1. The sections above describe release 2.0, and each says
-what release 1.0 lacks. The RTL of release 2.0 is frozen once its first
-full pass is routed. A later change to it needs a reason from a report, a
+those of release 1.1. The sections above describe release 2.0. Its RTL is
+frozen at commit b66e961, whose first full pass was routed as N04 and N05. A later change to it needs a reason from a report, a
 review or a failing test, which its commit and the run records give.
 
 16. Area of release 2.0

@@ -12,9 +12,11 @@ N07 and N08 Release 2.0 second pass of both levels
 N05 left three items open: the top's clock-pin slew at TT on three pclk
 synchronizers (62.5 ps against 60 ps), one data slew at SS (327.3 ps
 against 320 ps) and the view check on two partition scan outputs at FF (5.6
-and 5.7 ps against 5.0 ps). The build folder was empty at the start of this
-pass, so both levels were built again from the RTL of b66e961 with three
-changes to the flow.
+and 5.7 ps against 5.0 ps). N06, a routing ECO on a copy of N05 that sized
+the gate up and split the pclk leaves by name, was not finished, and its
+database was lost with the build folder. This pass therefore built both
+levels again from the RTL of b66e961, with three changes to the flow that
+act by query instead of by name.
 
 1. rcx_port keeps each chain's tail buffer beside its scan_out pin when the
    chains are reordered after the tree (``RCX_SCAN_TAIL_AT_PORT = 1``, as at

@@ -57,6 +57,8 @@ N02    rcx_port     detailed place   c28044c       +43.8      0          n/a    
 N03    rcx_port     synthesis        A2 to A4      n/a        n/a        n/a      n/a       n/a  3,418.1    29,047
 N04    rcx_port     whole sign-off   b66e961       +55.3      0          +10.1    0         0    3,761      28,586
 N05    weyburn_rcx  whole sign-off   b66e961       +26.9      0          +10.3    0         0    2,001      12,181
+N07    rcx_port     whole sign-off   b66e961       +53.4      0          +9.7     0         0    3,761      28,586
+N08    weyburn_rcx  whole sign-off   b66e961       +36.6      0          +11.2    0         0    2,477      12,181
 =====  ===========  ===============  ============  =========  =========  =======  ========  ===  =========  =======
 
 Area and cells are synthesized figures for P01 and P02 and placed figures
@@ -101,3 +103,4 @@ The records are:
 * C07, ``make signoff`` as one piece in a clean clone of 8f62b44: P07, T14 and E08 rebuilt byte for byte, SIGNOFF PASS at rcx_port, weyburn_rcx and the ECO configuration, every own check passing on both top databases, 3 h 23 min on 8 threads (c07_make_signoff.txt)
 * N01 to N03, release 2.0 area measured and recovered in synthesis (n01_n03_area.rst)
 * N04 and N05, release 2.0 first full pass of both levels (n04_n05_first_pass.rst)
+* N07 and N08, release 2.0 second pass of both levels from an empty build folder, both signed off with ``--record``, the top after its port-buffer routing ECO, with the view check, power report and hold shift (n07_n08_release.rst, n07_signoff_rcx_port.txt, n08_signoff_weyburn_rcx.txt, n08_check_views.txt, n08_power_report.txt, n08_power_ratio_selftest.txt)

@@ -8,28 +8,22 @@ complex 14-bit outputs at 1.0625 GS/s through a 16-channel inverse FFT and
 polyphase filter bank per port. It is a hard macro in ASAP7 at 1.0625 GHz, with
 the port datapath hardened once as the partition `rcx_port` and placed twice.
 
-![Top level of release 2.0 after routing (run N05), spare cells in red](runs/n05_weyburn_rcx_routed.png)
+![Top level of release 2.0 after routing (run N08), spare cells in red](runs/n08_weyburn_rcx_routed.png)
 
-The routed partition of release 2.0 is in `runs/n04_rcx_port_routed.png`,
-and the pictures of release 1.x stay beside it (`runs/eco1_routed.png`,
-`runs/weyburn_rcx_routed.png`, `runs/rcx_port_routed.png`).
+The routed partition of release 2.0 is in `runs/n07_rcx_port_routed.png`.
 
 ## Status
 
-The last signed-off release is 1.1, at commit d09fa3c, where `make signoff`
-builds release 1.0 and applies ECO 1 to it (run C07, SIGNOFF PASS at all
-three configurations, every own check passing). Release 2.0 is not signed
-off yet. It has reached a first full pass of both levels to GDS on its
-smaller die (runs N04 and N05, RTL of b66e961, flow of ee3f93f), with its
-area target met. The partition signs off (SIGNOFF PASS, 26 passed, N04).
-The top's whole sign-off run fails two slew items (a 27 um net driven by
-one small gate, and three pclk synchronizer clock pins far from their leaf
-buffer), and the own view check fails on two partition scan outputs at FF;
-the three stand in `signoff/pending` with their figures and the routing
-ECOs that fix them.
+Release 2.0 signs off at both levels on the databases of runs N07
+(rcx_port) and N08 (weyburn_rcx), built from commit 58371c6 in one pass from
+an empty build folder: SIGNOFF PASS with 26 items at rcx_port
+(`runs/n07_signoff_rcx_port.txt`) and 30 at weyburn_rcx
+(`runs/n08_signoff_weyburn_rcx.txt`), both with `--record`, and every own
+check on the layout passes (`runs/n07_n08_release.rst`). That pass was run
+target by target, not as one `make signoff`. CLEAN_RUN_LINE
 
-Release 2.0 is the block's next base-layer revision. It carries ECO 1 (the
-register FRAME and revision 0x02 in ID) in its sources, recovers area at its
+Release 2.0 is the block's next base-layer revision. It carries the
+register FRAME and revision 0x02 in ID in its sources, recovers area at its
 causes and carries spare cells for metal-only fixes. The area plan and its
 review are in `doc/specification.rst`, section 16, and
 `doc/design_review.rst`, section 4 (B1 to B5). The measures are:
@@ -45,46 +39,52 @@ review are in `doc/specification.rst`, section 16, and
 - A4 (port gain digits without a register) was withdrawn after synthesis,
   because it grew the port gain by 36 um2 (N03).
 
-The targets and the figures measured so far on release 2.0 are listed
-below, beside release 1.1.
+The targets and the figures measured on release 2.0 are listed below,
+beside release 1.1 (run E08, commit d09fa3c).
 
-| target | limit | release 2.0 (N04, N05) | release 1.1 (E08) | state of 2.0 |
+| target | limit | release 2.0 (N07, N08) | release 1.1 (E08) | state of 2.0 |
 |---|---|---|---|---|
-| standard-cell area entering placement | at most 9,394 um2 (15% below 11,052) | 9,192 um2: top 2,001, partitions 2 x 3,596, spares included (floorplan check on N05) | 11,052 um2 | met |
+| standard-cell area entering placement | at most 9,394 um2 (15% below 11,052) | 9,192 um2: top 2,001, partitions 2 x 3,595, spares included (floorplan check on N08) | 11,052 um2 | met |
 | outline | 2:1 at 54%; die goal 28,350 um2 | 237.60 x 118.80 um (28,227 um2), 53.9%; signoff goals 4 of 4 | 252.18 x 126.09 um | met |
-| clk_dsp setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | rcx_port +55.3 ps, top +26.9 ps (signoff); flat +26.9 ps | flat +180.1 ps | met |
-| hold at SS and FF, both modes | slack >= 0 | rcx_port +10.1 ps, top +10.3 ps (signoff); flat +28.3 ps (SS), +10.3 ps (FF) | flat +32.2 ps, +6.5 ps | met |
-| clock insertion, skew | <= 350 ps, <= 80 ps | 257.9 ps and 62.7 ps at SS, 178.9 ps and 47.0 ps at FF (flat) | 259.1 ps, 59.0 ps | met |
-| slew, capacitance, fanout | Liberty and SDC limits; clock pins <= 60 ps at TT | partition passes; top 327.3 ps on one data pin (320) and 62.5 ps on three pclk clock pins (60) | pass | open (pending) |
-| routing, DRC, LVS | no open, short or DRC | pass at both levels (partition after its routing ECO) | pass | met |
-| static IR drop | 2.0% top, 0.5% partition | top 0.80%, partition 0.498% | 0.86%, 0.46% | met |
-| SLVT share | <= 35% of cells | 2.0% of all cells (top 6.1%, partition 0.9%) | 23.5% | met |
+| clk_dsp setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | rcx_port +53.4 ps, top +36.6 ps (signoff); flat +36.6 ps | flat +180.1 ps | met |
+| hold at SS and FF, both modes | slack >= 0 | rcx_port +9.7 ps, top +11.2 ps (signoff); flat +28.2 ps (SS), +11.1 ps (FF) | flat +32.2 ps, +6.5 ps | met |
+| clock insertion, skew | <= 350 ps, <= 80 ps | 262.7 ps and 61.2 ps at SS, 182.6 ps and 47.3 ps at FF (flat) | 259.1 ps, 59.0 ps | met |
+| slew, capacitance, fanout | Liberty and SDC limits; clock pins <= 60 ps at TT | pass at both levels | pass | met |
+| routing, DRC, LVS | no open, short or DRC | pass at both levels (top after its routing ECO) | pass | met |
+| static IR drop | 2.0% top, 0.5% partition | top 0.53% (VDD) and 0.80% (VSS), partition 0.50% and 0.46% | 0.86%, 0.46% | met |
+| SLVT share | <= 35% of cells | 2.0% of all cells (top 6.3%, partition 0.9%) | 23.5% | met |
 | flops behind clock gates | >= 90% | 99.3% of 11,771, spare flops (82) counted apart | 99.3% | met |
-| scan | full scan, nine chains, clk_dsp chains within 20% | flush passes on all nine: 1,320 to 1,355 in the partitions (3,502 plain followers), 1,631 twice at the top, 427 on pclk | pass | met |
+| scan | full scan, nine chains, clk_dsp chains within 20% | flush passes on all nine: 1,320 to 1,355 in the partitions (3,502 plain followers), 1,672 and 1,590 at the top, 427 on pclk; the shortest clk_dsp chain is 21.1% below the longest | pass | flush met, balance open (pending) |
 | throughput, start latency | 1 per port per cycle; <= 72 cycles, equal | 1.0; 60 on both ports | 1.0; 60 | met |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | coverage passes; top 100% and 95%, partition 93.3% and 90% | pass | met |
-| hand-off views | within 5 ps of flat timing | 464 of 466 port figures; two partition scan outputs at FF 5.6 and 5.7 ps | pass | open (pending) |
-| idle and partial power | <= 15% and <= 55% of full load | not measured on N05 | 4.5%, 47.6% | open |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | coverage passes; top 30 of 30 and 19 of 20, partition 28 of 30 and 18 of 20 | pass | met |
+| hand-off views | within 5 ps of flat timing | 466 of 466 port figures, largest 2.9 ps (SS) and 2.3 ps (FF) | pass | met |
+| idle and partial power | <= 15% and <= 55% of full load | 34.94 mW sustained; idle 1.50 mW (4.3%), partial 16.56 mW (47.4%) | 4.5%, 47.6% | met |
 | spare cells | about 1% of each level | 16 clusters (36.6 um2) per partition, 9 (20.6 um2) at the top | none | built |
 | size | about 51,000 cells | rcx_port 28,586 and top 12,181 synthesized (30,469 and 12,727 before) | 73,450 | corrected planned size |
 
-The partition's figures come from its whole sign-off run
-(`runs/n04_signoff_rcx_port.txt`, SIGNOFF PASS), the top's from its whole
-sign-off run (`runs/n05_signoff_weyburn_rcx.txt`, 28 passed, `clocks` and
-`electrical` failed), and the flat figures and own checks from the N04
-and N05 databases (`runs/n04_n05_first_pass.rst`).
-
-The RTL of release 2.0 is frozen at commit b66e961, whose first full pass
-is N04 and N05.
+The figures of both levels come from their whole sign-off runs, the flat
+figures, view check and own checks from the N07 and N08 databases
+(`runs/n07_n08_release.rst`, `runs/n08_check_views.txt`), and the power
+figures from `make power_report` on the same databases
+(`runs/n08_power_report.txt`). Mutant figures are from the runs V12 and V13
+of `doc/verification.rst`, section 10. The RTL of release 2.0 is frozen at
+commit b66e961.
 
 ## What is closed and what is open
 
 Closed at this commit:
 
-- The locked bench and cases of release 1.1 are the project's bench. The
-  RTL with ECO 1 folded in passes them (`signoff run --only
-  lock,design,bench`, 16 of 16), and the partition's unit benches now follow
-  the 3-tap filter and pass.
+- Both levels of release 2.0 sign off on N07 and N08 (SIGNOFF PASS, 26 and
+  30 items), and the own checks pass on the same databases: flat timing in
+  both modes at SS and FF, the scan flush of all nine chains, the view
+  check (466 port figures within 5 ps), the targets script, the floorplan
+  check and the four-state run. `signoff/pending` holds one own item, the
+  chain balance below.
+- The locked bench and cases of release 1.1 are the project's bench, and
+  the partition's sign-off adds the case r6_busy_drain, which stops
+  playback or disables one port at frame 1 or 2 of a start, where only the
+  partition's busy term holds the port clock open. It fails when busy is
+  never set (`doc/verification.rst`, section 10).
 - The area plan, its review and the measures A1, A2, A3 and A5. The area
   entering placement is 9,192 um2, 16.8% below release 1.0.
 - The outline for the smaller area, with the strips at their minimum as
@@ -92,42 +92,50 @@ Closed at this commit:
 - Spare cells in both levels, listed in the integration notes (section
   10.3), with the flops off the chains and counted apart in the gated-flop
   figure.
-- CI runs the top's bench, the partition's and unit benches, and the flow
-  side by side. A clean clone of 81ad61e passed with 21 passed, 0 failed,
-  in 36 minutes at 8 threads, with a 6-thread routing run beside it on the
-  15 cores; the top's bench with its mutants was the longest step. The 20
-  minutes that CI aims at was not shown on an idle machine.
-- The partition's whole sign-off run on N04 after its routing ECO, with
-  `--record`: SIGNOFF PASS, 26 passed (`runs/n04_signoff_rcx_port.txt`).
+- The pclk synchronizers far from their leaf buffer get a leaf buffer of
+  their own in the top's tree hook, and the partition's scan outputs leave
+  from buffers beside their pins.
+- The routing ECO stage at both levels (`flow/common/route_eco.tcl`, lists
+  in `flow/route_eco/`). On N08 it put a buffer at `scan_in[7]`, the one
+  port found meeting a flop directly, and the router ended with no
+  violation.
+- The hold margin of 15 ps was measured again (`scripts/hold_shift.sh`):
+  the worst shift from the tree stage to extraction is 9.4 ps in the
+  partition and 16.2 ps at the top, where the repair after global routing
+  left +11.2 ps.
+- Power and IR drop on N07 and N08 (`doc/power.rst`,
+  `runs/n08_power_report.txt`): 34.94 mW of standard cells in the
+  sustained workload, idle 4.3% and partial 47.4% of it. The power ratio
+  script counted the 1,527 drivers without a load (CTS dummy loads and
+  spare cell outputs) as missing parasitics and failed its 1% rule. They
+  are now counted apart, and its self-test gained a run without the
+  partitions' SPEF, which must fail.
+- CI runs the partition's mutants beside the top's, each bench on two
+  fifths of the threads (`nproc` by default). A clean clone of 1bdabc0
+  passed 21 of 21 in 29 min 18 s with `CI_THREADS=7`, beside an 8-thread
+  `make signoff` on the 15 cores; both benches with their mutants took
+  about 28 minutes there. The 20 minutes that CI aims at was not shown on
+  an idle machine at its default threads.
 
 Open:
 
-- The top's whole sign-off run on N05 fails `electrical` (327.3 ps of
-  slew at `u_regs/_1879_/B2` against 320 ps, both modes at SS) and
-  `clocks` (62.5 ps of clock-pin slew at TT against 60 ps on three pclk
-  synchronizer flops in the SRAM channels). Both stand in
-  `signoff/pending` with the routing ECO that fixes them, which was not
-  built at this commit.
-- `scripts/check_views.sh` fails on two partition scan outputs at FF, 5.6
-  and 5.7 ps between the view and flat timing against 5.0 ps, because each
-  still runs from its last flop to the pin (`signoff/pending`).
-- The power and IR report was not brought to the N04 and N05 databases.
-- The top's flat setup slack is +26.9 ps at SS, against +180 ps in
-  release 1.x, and is thinner than any earlier top.
-- The hold margin of 15 ps was not measured again on release 2.0. The
-  partition carries 1,170 hold buffers and the top 1,421 (642 and 1,460 in
-  release 1.x).
-- The partition needed a routing ECO (one cell moved one site, five nets
-  routed again) for two M1 spacing faults at a pin that the router did not
-  see. The cell is named in `flow/rcx_port/config.mk`, so a rebuild whose
-  cell names differ would need the list renewed.
-- The top's repair after global routing needed a wider legalization
-  window for buffers on scan hops that run over a partition
-  (`flow/weyburn_rcx/global_route.tcl`).
-- Mutants pass their bars at both levels on release 2.0, with survivors
-  that are not traced yet, among them top survivor 109, the reset term of
-  the flag clock gate's enable (`rtl/weyburn_rcx.sv`). Release 1.x's six
-  survivors are traced in `doc/verification.rst`, section 7.
+- The clk_dsp chains miss the plan's balance of 20%: the top's reorder
+  after the tree left chains 6 and 7 at 1,672 and 1,590 flops against
+  1,320 to 1,355 in the partitions, 21.1% apart (19.1% on N05). No own
+  script held that rule over all eight chains on the routed netlists; the
+  floorplan check compares chains 6 and 7 alone on the placed database
+  (`signoff/pending`, row `scan_balance`).
+- The partition's static VDD drop is 0.497% against its 0.5% share, 99%
+  of it.
+- CLEAN_OPEN
+- Partition mutant 23 (the load condition of busy held at 0 in the logic
+  of busy alone) survives. It delays busy by one cycle, under the frame
+  valid bit that holds the gate open in that cycle, so by its trace it
+  changes no port of weyburn_rcx and no bench case can catch it. It is
+  traced in `doc/verification.rst`, sections 7 and 10, with the other four
+  survivors; signoff did not prove it equivalent.
+- The top's flat setup slack is +36.6 ps at SS, against +180 ps in
+  release 1.x.
 - The four-state reset check runs in Icarus on Yosys's elaborated Verilog,
   because Icarus 13 cannot parse the RTL's unpacked array parameters.
 - The SRAM has a typical-only Liberty, so every timing figure through it

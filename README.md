@@ -20,7 +20,9 @@ an empty build folder: SIGNOFF PASS with 26 items at rcx_port
 (`runs/n07_signoff_rcx_port.txt`) and 30 at weyburn_rcx
 (`runs/n08_signoff_weyburn_rcx.txt`), both with `--record`, and every own
 check on the layout passes (`runs/n07_n08_release.rst`). That pass was run
-target by target, not as one `make signoff`. CLEAN_RUN_LINE
+target by target, not as one `make signoff`. A `make signoff` in a clean
+clone (run C08) rebuilt both databases byte for byte; its sign-off runs had
+not ended at this commit.
 
 Release 2.0 is the block's next base-layer revision. It carries the
 register FRAME and revision 0x02 in ID in its sources, recovers area at its
@@ -127,7 +129,8 @@ Open:
   (`signoff/pending`, row `scan_balance`).
 - The partition's static VDD drop is 0.497% against its 0.5% share, 99%
   of it.
-- CLEAN_OPEN
+- The clean-clone `make signoff` (C08) had not ended at this commit, and
+  `signoff run --release` of both levels had not ended either.
 - Partition mutant 23 (the load condition of busy held at 0 in the logic
   of busy alone) survives. It delays busy by one cycle, under the frame
   valid bit that holds the gate open in that cycle, so by its trace it

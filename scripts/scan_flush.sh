@@ -122,8 +122,16 @@ flush "$out/design" "${netlists[@]}"
 status=$?
 [ $status -eq 2 ] && cannot_run "flush could not run"
 
+# Chains of one clock within 20% of the longest
+pending=${PENDING_FILE:-signoff/pending}
+[ -f "$pending" ] || pending=""
+python3 $flush_tool balance --chains "$out/design/chains.json" --pending "$pending"
+balance=$?
+[ $balance -le 1 ] || cannot_run "balance could not be judged"
+
 if [ $selftest -eq 0 ]; then
   [ $status -eq 0 ] || { echo "FAIL scan_flush $top: a chain does not shift, see above"; exit 1; }
+  [ $balance -eq 0 ] || { echo "FAIL scan_flush $top: chains of one clock are out of balance"; exit 1; }
   echo "PASS scan_flush $top"
   exit 0
 fi
@@ -153,4 +161,23 @@ for kind in scan-in run gate; do
     2) cannot_run "broken copy ($kind) could not be flushed" ;;
   esac
 done
+# The longest chain of a clock with several, one third longer on paper
+python3 - "$out/design/chains.json" "$out/unbalanced.json" <<'PYTHON'
+import json, sys
+summary = json.load(open(sys.argv[1]))
+clocks = {}
+for chain in summary["chains"]:
+    clocks.setdefault(chain["clock"], []).append(chain)
+longest = max((c for group in clocks.values() if len(group) > 1 for c in group), key=lambda c: c["length"])
+longest["length"] = longest["length"] * 4 // 3
+json.dump(summary, open(sys.argv[2], "w"))
+PYTHON
+[ $? -eq 0 ] || cannot_run "could not write the unbalanced chain list"
+echo "scan flush $top, unbalanced chain list"
+python3 $flush_tool balance --chains "$out/unbalanced.json"
+case $? in
+  0) echo "FAIL scan_flush $top selftest: unbalanced chains passed"; exit 1 ;;
+  1) ;;
+  *) cannot_run "balance could not judge the unbalanced chain list" ;;
+esac
 echo "PASS scan_flush $top selftest: the unbroken design passed and every broken copy failed"

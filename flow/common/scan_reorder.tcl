@@ -90,6 +90,13 @@ proc reorder_tour {items start} {
   return $order
 }
 
+# A cut between runs index-1 and index that touches a run beyond the
+# partitions
+proc reorder_beside_far {order far_runs index} {
+  return [expr {[dict exists $far_runs [lindex $order [expr {$index - 1}] 0]] ||
+                [dict exists $far_runs [lindex $order $index 0]]}]
+}
+
 # ----------------------------------------------------------------------------
 # Present chains
 # ----------------------------------------------------------------------------
@@ -265,22 +272,48 @@ dict for {clock indices} $plan {
   set groups [llength $indices]
   set cuts   [list 0]
   for {set g 1} {$g < $groups} {incr g} {
+    set target [expr {$g * $count / $groups}]
     set cut 0
-    while {$cut < $runs_total - 1 && [lindex $ends $cut] <= $g * $count / $groups} {
+    while {$cut < $runs_total - 1 && [lindex $ends $cut] <= $target} {
       incr cut
     }
-    while {$cut < $runs_total - 1 && ([dict exists $far_runs [lindex $order [expr {$cut - 1}] 0]] ||
-                                      [dict exists $far_runs [lindex $order $cut 0]])} {
-      incr cut
+
+    # A cut beside the far runs moves to the nearer legal cut on either side,
+    # because a move past the whole far group unbalances the chains.
+    set best ""
+    set best_distance Inf
+    foreach step {1 -1} {
+      set candidate $cut
+      while {$candidate > [lindex $cuts end] && $candidate < $runs_total - 1 &&
+             [reorder_beside_far $order $far_runs $candidate]} {
+        incr candidate $step
+      }
+      if {$candidate <= [lindex $cuts end] || [reorder_beside_far $order $far_runs $candidate]} {
+        continue
+      }
+      set distance [expr {abs([lindex $ends [expr {$candidate - 1}]] - $target)}]
+      if {$distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
     }
-    lappend cuts $cut
+    if {$best eq ""} {
+      utl::error FLW 968 "scan reorder: no cut of the $clock chains lies clear of the far runs"
+    }
+    lappend cuts $best
   }
   lappend cuts $runs_total
   for {set g 0} {$g < $groups} {incr g} {
     dict set orders [lindex $indices $g] [lrange $order [lindex $cuts $g] [expr {[lindex $cuts [expr {$g + 1}]] - 1}]]
   }
-  puts [format "scan reorder: %s %d flops in %d runs on %d leaves, %d beyond the partitions" \
-    $clock $count $runs_total [dict size $leaves] [llength $far]]
+  set lengths {}
+  for {set g 0} {$g < $groups} {incr g} {
+    set first [lindex $cuts $g]
+    set last  [expr {[lindex $cuts [expr {$g + 1}]] - 1}]
+    lappend lengths [expr {[lindex $ends $last] - ($first > 0 ? [lindex $ends [expr {$first - 1}]] : 0)}]
+  }
+  puts [format "scan reorder: %s %d flops in %d runs on %d leaves, %d beyond the partitions, chains of %s flops" \
+    $clock $count $runs_total [dict size $leaves] [llength $far] [join $lengths /]]
 }
 
 # ----------------------------------------------------------------------------

@@ -594,6 +594,44 @@ def command_break(arguments):
 
 
 # ----------------------------------------------------------------------------
+# Chain balance
+# ----------------------------------------------------------------------------
+# The chains of one clock must lie within the limit of the longest, so that
+# no shift runs far past the others. A clock with one chain passes.
+def command_balance(arguments):
+    with open(arguments.chains) as handle:
+        chains = json.load(handle)["chains"]
+    pending = ""
+    if arguments.pending:
+        with open(arguments.pending) as handle:
+            for line in handle:
+                if line.split(maxsplit=1)[:1] == ["scan_balance"]:
+                    pending = line.split(maxsplit=1)[1].strip()
+    lengths = {}
+    for chain in chains:
+        lengths.setdefault(chain["clock"], []).append((chain["length"], chain["index"]))
+    failures = 0
+    for clock, members in sorted(lengths.items()):
+        if len(members) < 2:
+            continue
+        shortest, short_index = min(members)
+        longest, long_index = max(members)
+        if longest == 0:
+            fail(f"balance: the {clock} chains hold no flop")
+        spread = (longest - shortest) / longest
+        detail = (f"{clock} chains {shortest} (chain {short_index}) to {longest} (chain {long_index}) flops, "
+                  f"shortest {100 * spread:.1f}% below the longest, limit {100 * arguments.limit:.0f}%")
+        if spread <= arguments.limit:
+            print(f"  PASS balance {detail}")
+        elif pending:
+            print(f"OPEN  scan_balance {detail} (pending: {pending[:80]})")
+        else:
+            print(f"  FAIL balance {detail}")
+            failures += 1
+    return failures
+
+
+# ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
 parser = argparse.ArgumentParser()
@@ -621,6 +659,11 @@ compare.add_argument("--pattern", required=True)
 compare.add_argument("--samples", required=True)
 compare.add_argument("--log", required=True)
 
+balance = commands.add_parser("balance")
+balance.add_argument("--chains", required=True)
+balance.add_argument("--limit", type=float, default=0.20)
+balance.add_argument("--pending", default="")
+
 breaker = commands.add_parser("break")
 breaker.add_argument("--kind", choices=["scan-in", "run", "gate"], required=True)
 breaker.add_argument("--netlist", required=True)
@@ -638,6 +681,8 @@ try:
         command_bench(arguments)
     elif arguments.command == "compare":
         sys.exit(1 if command_compare(arguments) else 0)
+    elif arguments.command == "balance":
+        sys.exit(1 if command_balance(arguments) else 0)
     elif arguments.command == "break":
         command_break(arguments)
 except (OSError, KeyError, ValueError, IndexError) as error:

@@ -15,19 +15,19 @@ rcx_port,timed_endpoints,12580
 rcx_port,wire_length_um,91761
 weyburn_rcx,bench_samples_per_port_cycle,1
 weyburn_rcx,bench_start_latency_cycles,60
-weyburn_rcx,cell_area_um2,2477.19
+weyburn_rcx,cell_area_um2,2477.2
 weyburn_rcx,core_area_um2,27461.7
 weyburn_rcx,die_area_um2,28226.9
 weyburn_rcx,excepted_endpoints,1662
 weyburn_rcx,exceptions,22
-weyburn_rcx,hold_slack_ns,0.011225
+weyburn_rcx,hold_slack_ns,0.010084
 weyburn_rcx,max_delays_ns,0.941
 weyburn_rcx,period_ns,0.941
-weyburn_rcx,power_mw,64.209
-weyburn_rcx,setup_slack_ns,0.036625
+weyburn_rcx,power_mw,64.2078
+weyburn_rcx,setup_slack_ns,0.028947
 weyburn_rcx,synth_cells,12181
 weyburn_rcx,timed_endpoints,17392
-weyburn_rcx,wire_length_um,111729
+weyburn_rcx,wire_length_um,111776
 weyburn_rcx_eco1,bench_samples_per_port_cycle,1
 weyburn_rcx_eco1,bench_start_latency_cycles,60
 weyburn_rcx_eco1,cell_area_um2,2622.14

@@ -160,8 +160,8 @@ E8     The stated round (6 to 8 pclk), age (12 pclk), lag     low       Derived 
 E9     FRAME was cleared one pclk edge after STATUS showed    low       The FRAME read data is forced to zero in the same      bench, alternating FRAME
        DSP_RESET, and the refresh bound after ``presetn``               cycles as DSP_RESET reads 1. The refresh bound after   and STATUS reads across
        failed while ``rst_dsp_n`` was still low.                        ``presetn`` counts from the later release.             the rise
-E10    Software could not tell when FRAME shows a count       low       A FRAME read 9 pclk cycles after a read of RUNNING = 1 bench, timed commit after
-       restarted by ``play_start``.                                     shows the restarted count.                             ``play_start``
+E10    Software could not tell when FRAME shows a count       low       A FRAME read 9 pclk cycles after a read of RUNNING     bench, timed commit after
+       restarted by ``play_start``.                                     = 1 shows the restarted count.                         ``play_start``
 =====  =====================================================  ========  =====================================================  ==========================
 
 The results of E1 to E10 on the patched bench (V10 of the Weyburn-RCX
@@ -252,8 +252,9 @@ B5     15% below 11,052 um2 is 9,394 um2, so an area of       low       The limi
 =========================================
 
 The findings of section 4 were checked on the second full pass of release
-2.0, runs N07 (partition) and N08 (top), which give SIGNOFF PASS at both
-levels. Their results are listed below.
+2.0, runs N07 (partition) and N08 (top), and B4 and B5 again on N09, the
+top rebuilt from its tree on balanced chains. N07, N08 and N09 give SIGNOFF
+PASS. Their results are listed below.
 
 =====  =========================================================================
 Id     Result
@@ -266,11 +267,12 @@ B2     The swap takes the rule from the mapped netlist and keeps 1,751 plain
        routed netlists with each stage's inversion from the netlist.
 B3     At the top no flop qualifies, since the 28 that share a leader's
        clock net are synchronizer stages, which stay off the chains.
-B4     The clk_dsp chains hold 1,320 to 1,355 flops in the partitions and
-       1,672 and 1,590 at the top, so the shortest lies 21.1% below the
-       longest, over the 20% of the plan (19.1% on N05). The top's reorder
-       after the tree moved 41 flops from chain 7 to chain 6. The miss stands
-       in ``signoff/pending``.
+B4     On N08 the clk_dsp chains held 1,320 to 1,355 flops in the
+       partitions and 1,672 and 1,590 at the top, 21.1% apart, over the 20%
+       of the plan, because the top's reorder moved its cut past the DAC
+       registers' runs. With the cut on the nearer side, N09 holds 1,612 and
+       1,650 at the top, 20.0% apart, and the scan flush checks the balance
+       on the routed netlists.
 B5     The cells entering placement are 9,192 um2 with the spares, under the
-       9,394 um2 bound (floorplan check on N08).
+       9,394 um2 bound (floorplan check on N08 and N09).
 =====  =========================================================================

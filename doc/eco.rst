@@ -57,7 +57,8 @@ u_regs.frame_request                        pclk      1      frame handshake req
 u_regs.frame_value                          pclk      16     FRAME read value
 u_regs.frame_valid                          pclk      1      FRAME.VALID
 u_regs.u_frame_acknowledge_sync             pclk      2      frame acknowledge synchronizer
-u_regs.apb_prdata[16:0], u_regs.apb_pslverr pclk      18     read decode of FRAME and the new ID
+u_regs.apb_prdata[16:0],                    pclk      18     read decode of FRAME and the new ID
+u_regs.apb_pslverr
 ==========================================  ========  =====  ===============================================
 
 frame_hold sits behind a clock gate of its own

@@ -171,22 +171,22 @@ The three worst instances that draw current on each rail are listed below,
 from signoff's voltage files of each level. Fillers, taps and decaps are left
 out. Locations are in um in each level's own coordinates.
 
-====  ===========  ===  =====  ================================  ================
-Rail  Level        Run  mV     Instance                          Location
-====  ===========  ===  =====  ================================  ================
-VDD   weyburn_rcx  N08  3.70   ``u_band_fifo_2/u_sram/u_macro``  (61.13, 96.86)
-VDD   weyburn_rcx  N08  3.62   ``clkbuf_1_1__f_clk_dsp``         (48.38, 74.25)
-VDD   weyburn_rcx  N08  3.57   ``clkload0``                      (48.60, 74.25)
-VSS   weyburn_rcx  N08  5.56   ``u_band_fifo_0/u_sram/u_macro``  (12.68, 96.48)
-VSS   weyburn_rcx  N08  5.33   ``clksram_u_band_fifo_1``         (34.34, 117.72)
-VSS   weyburn_rcx  N08  5.08   ``clksram_u_band_fifo_0``         (22.73, 117.72)
-VDD   rcx_port     N07  3.48   ``u_polyphase/history_i[1][247]`` (122.74, 5.67)
-VDD   rcx_port     N07  3.48   ``u_polyphase/_08401_``           (123.09, 5.67)
-VDD   rcx_port     N07  3.47   ``u_polyphase/history_i[1][230]`` (122.47, 5.67)
-VSS   rcx_port     N07  3.24   ``clkbuf_leaf_93_clk_dsp_regs``   (78.62, 3.24)
-VSS   rcx_port     N07  3.17   ``u_polyphase/history_q[0][161]`` (78.95, 3.24)
-VSS   rcx_port     N07  3.07   ``u_polyphase/_08289_``           (78.33, 3.24)
-====  ===========  ===  =====  ================================  ================
+====  ===========  ===  =====  ==================================  ================
+Rail  Level        Run  mV     Instance                            Location
+====  ===========  ===  =====  ==================================  ================
+VDD   weyburn_rcx  N08  3.70   ``u_band_fifo_2/u_sram/u_macro``    (61.13, 96.86)
+VDD   weyburn_rcx  N08  3.62   ``clkbuf_1_1__f_clk_dsp``           (48.38, 74.25)
+VDD   weyburn_rcx  N08  3.57   ``clkload0``                        (48.60, 74.25)
+VSS   weyburn_rcx  N08  5.56   ``u_band_fifo_0/u_sram/u_macro``    (12.68, 96.48)
+VSS   weyburn_rcx  N08  5.33   ``clksram_u_band_fifo_1``           (34.34, 117.72)
+VSS   weyburn_rcx  N08  5.08   ``clksram_u_band_fifo_0``           (22.73, 117.72)
+VDD   rcx_port     N07  3.48   ``u_polyphase/history_i[1][247]``   (122.74, 5.67)
+VDD   rcx_port     N07  3.48   ``u_polyphase/_08401_``             (123.09, 5.67)
+VDD   rcx_port     N07  3.47   ``u_polyphase/history_i[1][230]``   (122.47, 5.67)
+VSS   rcx_port     N07  3.24   ``clkbuf_leaf_93_clk_dsp_regs``     (78.62, 3.24)
+VSS   rcx_port     N07  3.17   ``u_polyphase/history_q[0][161]``   (78.95, 3.24)
+VSS   rcx_port     N07  3.07   ``u_polyphase/_08289_``             (78.33, 3.24)
+====  ===========  ===  =====  ==================================  ================
 
 The top's worst drop is at the SRAMs, which carry the largest assumed
 current, and at the clock buffers of the SRAM field. The partition's worst

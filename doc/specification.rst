@@ -626,7 +626,8 @@ reordered after the tree, leaf buffer by leaf buffer, so that most hops join
 two flops of one leaf and need no hold buffer. The clk_dsp chains are
 balanced so that the shortest is at most 20% below the longest, which sets
 the shift time. Leaves beyond the partitions' west edge join a chain
-in its middle, so no chain end runs past a partition. The top chains' tail
+in its middle, so no chain end runs past a partition, and a cut that would
+fall beside them moves to the nearer side of them. The top chains' tail
 buffers stay beside their scan_out pins, so each output is driven from its
 pin, and each partition output whose top net reaches more than 10 um gets a
 BUFx4 beside its pin. Reset synchronizers
@@ -681,19 +682,19 @@ area of each module by kind of cell is listed below in um2 before the scan
 swap, with the partition counted once. Kinds are taken from the cell names
 by ``scripts/area_by_module.py``.
 
-================  ======  =======  ======  =========  ======  =======  =====
-Module            Cells   Area     Flops   Adder      And-or  Buffers  Other
-                                           cells              and inv.
-================  ======  =======  ======  =========  ======  =======  =====
-rcx_ifft16        9,174   1,246.6  329.5   448.9      223.9   89.0     155.2
-rcx_polyphase     8,424   1,219.1  442.9   436.2      165.6   97.4     77.0
-rcx_slot_mixer x4 8,268   1,047.1  275.3   217.2      288.0   80.0     186.5
-rcx_port_gain     3,248   449.1    99.4    200.5      76.3    26.5     46.4
-rcx_chan_input    932     127.8    43.2    34.3       18.3    5.3      26.7
-rcx_port (own)    423     62.9     35.9    0.0        9.7     4.6      12.7
-rcx_port total    30,469  4,152.8  1,226.2 1,337.1    781.8   302.8    504.5
-Top level         12,727  1,896.5  1,092.3 21.0       276.2   191.1    315.9
-================  ======  =======  ======  =========  ======  =======  =====
+==================  ======  =======  =======  =========  ======  =======  =====
+Module              Cells   Area     Flops    Adder      And-or  Buffers  Other
+                                              cells              + inv.
+==================  ======  =======  =======  =========  ======  =======  =====
+rcx_ifft16          9,174   1,246.6  329.5    448.9      223.9   89.0     155.2
+rcx_polyphase       8,424   1,219.1  442.9    436.2      165.6   97.4     77.0
+rcx_slot_mixer x4   8,268   1,047.1  275.3    217.2      288.0   80.0     186.5
+rcx_port_gain       3,248   449.1    99.4     200.5      76.3    26.5     46.4
+rcx_chan_input      932     127.8    43.2     34.3       18.3    5.3      26.7
+rcx_port (own)      423     62.9     35.9     0.0        9.7     4.6      12.7
+rcx_port total      30,469  4,152.8  1,226.2  1,337.1    781.8   302.8    504.5
+Top level           12,727  1,896.5  1,092.3  21.0       276.2   191.1    315.9
+==================  ======  =======  =======  =========  ======  =======  =====
 
 Adder cells are XOR, XNOR and majority gates, which the carry-save trees of
 the multipliers and the final adds use. The and-or cells select partial

@@ -458,8 +458,8 @@ R2     gatesim and the four-state run              V6 pass at both levels, four-
 R3     r3_restart                                  V1 pass
 R4     r4_r6_port_enable                           V1 pass
 R5     workload, over two laps of every FIFO       V1 pass
-R6     r6_busy_drain (rcx_port), r4_r6_port_enable  V12 pass, r6_busy_drain fails with
-                                                   ``busy`` never set (V14)
+R6     r6_busy_drain (rcx_port),                   V12 pass, r6_busy_drain fails with
+       r4_r6_port_enable                           ``busy`` never set (V14)
 R7     r7_commit_resets (section 4), reset_edges,  V1 and V2 pass
        rcx_apb_monitor
 R8     r8_resets, reset_edges, rcx_stream_monitor  V1 and V2 pass

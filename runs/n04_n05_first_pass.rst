@@ -2,9 +2,9 @@
 .. n04_n05_first_pass.rst  Release 2.0 first full pass of both levels
 .. ============================================================================
 
-=====================================================
+======================================================
 N04 and N05 Release 2.0 first full pass of both levels
-=====================================================
+======================================================
 
 N04 built rcx_port from the RTL of b66e961 (A1 to A3) with the plain shift
 registers on the chains (A5), the spare cells and the 124.47 x 55.62 um

@@ -2,9 +2,9 @@
 .. n07_n08_release.rst  Release 2.0 second pass of both levels
 .. ============================================================================
 
-===============================================
+==================================================
 N07 and N08 Release 2.0 second pass of both levels
-===============================================
+==================================================
 
 1. Causes and fixes
 ===================

@@ -59,6 +59,8 @@ N04    rcx_port     whole sign-off   b66e961       +55.3      0          +10.1  
 N05    weyburn_rcx  whole sign-off   b66e961       +26.9      0          +10.3    0         0    2,001      12,181
 N07    rcx_port     whole sign-off   b66e961       +53.4      0          +9.7     0         0    3,761      28,586
 N08    weyburn_rcx  whole sign-off   b66e961       +36.6      0          +11.2    0         0    2,477      12,181
+C09    both         make, layout     b66e961       N07, N09   0          N07/N09  0         0    N07, N09   N07, N09
+N09    weyburn_rcx  whole sign-off   b66e961       +28.9      0          +10.1    0         0    2,477      12,181
 =====  ===========  ===============  ============  =========  =========  =======  ========  ===  =========  =======
 
 Area and cells are synthesized figures for P01 and P02 and placed figures
@@ -76,7 +78,9 @@ partition, N02 the best of its mapping trials and its placed slack with
 ideal clocks, N04 signoff's figures on the routed partition after its
 routing ECO, and N05 flat timing of both levels and the top's area as it
 enters placement, spares included. N04's DRC column is after the ECO;
-before it the sign-off DRC found two M1 spacing faults.
+before it the sign-off DRC found two M1 spacing faults. C09 gives the layout
+stage of a clean-clone ``make signoff``, whose partition is N07 again and
+whose top is N09.
 
 The records are:
 
@@ -104,3 +108,4 @@ The records are:
 * N01 to N03, release 2.0 area measured and recovered in synthesis (n01_n03_area.rst)
 * N04 and N05, release 2.0 first full pass of both levels (n04_n05_first_pass.rst)
 * N07 and N08, release 2.0 second pass of both levels from an empty build folder, both signed off with ``--record``, the top after its port-buffer routing ECO, with the view check, power report and hold shift (n07_n08_release.rst, n07_signoff_rcx_port.txt, n08_signoff_weyburn_rcx.txt, n08_check_views.txt, n08_power_report.txt, n08_power_ratio_selftest.txt)
+* C09 and N09, ``RECORD=1 make signoff`` in a clean clone of 06a47a1, stopped after its layout, which rebuilt N07 byte for byte and built the top again from its tree on balanced scan chains (N09); the partition's ``--release`` run, the top's ``--record`` run and the own checks on copies of its databases (c09_n09_balance.rst, c09_release_rcx_port.txt, n09_signoff_weyburn_rcx.txt, n09_power_report.txt, n09_weyburn_rcx_routed.png)

@@ -31,7 +31,14 @@ was, so the partition's chains are unchanged. The tree stage of N09 logged:
 The 20% rule is now held by the scan flush on the routed netlists over the
 chains of each clock (``scripts/scan_flush.sh``). Its self-test writes the
 traced chain list again with the longest chain of a clock one third longer,
-and the balance check must fail on it. On N09 the flush reads:
+and the balance check must fail on it. It did, on N09's chains
+(``n09_scan_flush_selftest.txt``):
+
+::
+
+  FAIL balance clk_dsp chains 1320 (chain 0) to 2200 (chain 7) flops, shortest 40.0% below the longest, limit 20%
+
+On N09 the flush reads:
 
 ::
 

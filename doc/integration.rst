@@ -59,7 +59,7 @@ carries ``sdf_cond : "early"``, because sta merges two arcs that are equal
 in pins, type and conditions. A tool that keeps both takes the later for
 setup and the earlier for hold. ``scripts/check_views.sh`` compares every
 port figure of both views with flat timing of the routed levels, and all 466
-agree within 5 ps at SS and FF (N08, largest 2.9 ps and 2.3 ps).
+agree within 5 ps at SS and FF (N09, largest 2.6 ps and 2.4 ps).
 
 The views hold scalar checks and lumped-load output tables, so their
 figures stand for a sharp edge at the input pins and a short net behind the
@@ -325,29 +325,29 @@ other section refers to this one.
 =========================================  ==============================  ======
 Figure                                     Value                           Source
 =========================================  ==============================  ======
-Die outline                                237.60 x 118.80 um (2:1)        N08
-Core, 1.08 um margin on each side          235.44 x 116.64 um              N08
-Flat starting utilization                  53.9%                           N08
+Die outline                                237.60 x 118.80 um (2:1)        N09
+Core, 1.08 um margin on each side          235.44 x 116.64 um              N09
+Flat starting utilization                  53.9%                           N09
 Partition outline (u_port0, u_port1)       124.47 x 55.62 um               N07
 ``clk_dsp`` pin, south edge, M5            x = 5.004 um                    10.1
 ``rst_dsp_n`` pin, south edge, M5          x = 5.484 um                    10.1
 Other south pins                           x = 5.964 to 101.224 um         10.1
 DAC port 0 pins, east edge                 y = 59.40 to 118.80 um          10.1
 DAC port 1 pins, east edge                 y = 0 to 59.40 um               10.1
-clk_dsp insertion, SS, latest              262.7 ps                        N08
-clk_dsp insertion, FF, latest              182.6 ps                        N08
-clk_dsp skew, SS and FF                    61.2 ps, 47.3 ps                N08
+clk_dsp insertion, SS, latest              262.7 ps                        N09
+clk_dsp insertion, FF, latest              182.3 ps                        N09
+clk_dsp skew, SS and FF                    62.3 ps, 48.2 ps                N09
 Partition mean insertion from its pin, SS  102.7 ps at a 20 ps pin slew    N07
 Bump pitch for each rail, pad size         36 um, 16 um                    T12
 Bumps over the die                         21 VDD, 12 VSS                  10.2
 M8 and M9 strap pitch for each net         9 um                            T12
-Static IR drop, top, VDD and VSS           0.53%, 0.80%                    N08
+Static IR drop, top, VDD and VSS           0.53%, 0.80%                    N09
 Static IR drop, partition, VDD and VSS     0.50%, 0.46%                    N07
-Standard-cell power at TT, sustained       34.94 mW                        N08
-Standard-cell power at TT, idle, partial   1.50 mW, 16.56 mW               N08
+Standard-cell power at TT, sustained       34.94 mW                        N09
+Standard-cell power at TT, idle, partial   1.50 mW, 16.56 mW               N09
 SRAM power at TT (estimate)                8 x 0.8 mW                      T12
 Scan chain lengths, chains 0 to 5          1,320 to 1,355 flops            N07
-Scan chain lengths, chains 6, 7 and 8      1,672, 1,590 and 427 flops      N08
+Scan chain lengths, chains 6, 7 and 8      1,612, 1,650 and 427 flops      N09
 =========================================  ==============================  ======
 
 Insertion is measured from the clk_dsp pin over the registers of both levels.
@@ -447,7 +447,7 @@ database.
 
 The limits below stand at this checkout.
 
-* The figures of section 10 come from runs N07 and N08 of release 2.0,
+* The figures of section 10 come from runs N07 and N09 of release 2.0,
   which gave SIGNOFF PASS at both levels, except the bump pitch, the strap
   pitch and the SRAM estimate, which are unchanged from T12. The
   partition's VDD drop takes 99% of its 0.5% share.

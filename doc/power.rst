@@ -19,9 +19,9 @@ clock gates, so the idle and partial workloads draw a fraction of the
 sustained power.
 
 The figures in this document come from the routed databases of release
-2.0, run N08 (weyburn_rcx) and run N07 (rcx_port), and every table names its
+2.0, run N09 (weyburn_rcx) and run N07 (rcx_port), and every table names its
 run. They are written by ``make power_report`` (``scripts/power_report.sh``),
-whose output is kept in ``runs/n08_power_report.txt``, and they must be
+whose output is kept in ``runs/n09_power_report.txt``, and they must be
 written again whenever the databases change (section 8).
 
 2. Measurement
@@ -54,13 +54,13 @@ them is an estimate.
 3. Standard-cell power
 ======================
 
-The standard-cell power of each level at TT is given below in mW (runs N08
+The standard-cell power of each level at TT is given below in mW (runs N09
 and N07). The top level is the total less both partitions and the SRAMs.
 
 ==========  ========  ========  =========  =======  ======
 Workload    Level     Internal  Switching  Leakage  Total
 ==========  ========  ========  =========  =======  ======
-sustained   top       1.52      0.93       0.06     2.51
+sustained   top       1.52      0.92       0.06     2.51
 sustained   u_port0   10.50     5.66       0.03     16.18
 sustained   u_port1   10.55     5.68       0.03     16.25
 sustained   all       22.56     12.26      0.12     34.94
@@ -68,10 +68,10 @@ idle        top       0.86      0.49       0.07     1.41
 idle        u_port0   0.00      0.00       0.04     0.04
 idle        u_port1   0.00      0.00       0.04     0.04
 idle        all       0.86      0.49       0.15     1.50
-partial     top       1.36      0.81       0.06     2.23
+partial     top       1.36      0.80       0.06     2.22
 partial     u_port0   9.30      4.97       0.03     14.29
 partial     u_port1   0.00      0.00       0.04     0.05
-partial     all       10.65     5.78       0.14     16.56
+partial     all       10.65     5.77       0.14     16.56
 ==========  ========  ========  =========  =======  ======
 
 In idle both partitions draw leakage only, because their clocks stop at the
@@ -85,7 +85,7 @@ leakage fell from 0.30 to 0.12 mW, with the SLVT share down from 23.5% to
 ===================
 
 With the SRAMs at 0.8 mW each the block draws the totals below (estimates,
-runs N08 and N07).
+runs N09 and N07).
 
 ==========  ==================  ==========  ==============
 Workload    Standard cells, mW  SRAMs, mW   Total, mW
@@ -103,7 +103,7 @@ workload. That figure is not used here.
 
 The ratios to the sustained standard-cell power of 34.94 mW are given below.
 The verdicts are those of ``scripts/power_ratio.sh``, which measures the
-same runs (N08 and N07).
+same runs (N09 and N07).
 
 ==========  ======  =====  =====  ======
 Workload    mW      Ratio  Limit  Result
@@ -134,10 +134,10 @@ The drop of each level and rail is given below.
 ====  ===========  ===  =====  =====  =====  ========  ========
 Rail  Level        Run  mV     %      Share  Of share  Of 2.5%
 ====  ===========  ===  =====  =====  =====  ========  ========
-VDD   weyburn_rcx  N08  3.70   0.528  2.0%   26%       21%
+VDD   weyburn_rcx  N09  3.70   0.528  2.0%   26%       21%
 VDD   rcx_port     N07  3.48   0.497  0.5%   99%       20%
 VDD   both                     1.025  2.5%             41%
-VSS   weyburn_rcx  N08  5.56   0.795  2.0%   40%       32%
+VSS   weyburn_rcx  N09  5.56   0.795  2.0%   40%       32%
 VSS   rcx_port     N07  3.24   0.463  0.5%   93%       19%
 VSS   both                     1.258  2.5%             50%
 ====  ===========  ===  =====  =====  =====  ========  ========
@@ -147,7 +147,7 @@ release 1.x (P07), so it has almost no margin left.
 
 The rows for both levels add each level's worst drop, wherever it lies, so
 they bound the drop that any cell sees. A partition cell sees the top's drop
-at its partition plus the partition's own, which is smaller (runs N08 and
+at its partition plus the partition's own, which is smaller (runs N09 and
 N07).
 
 ====  =========  ========================  =====================  =======  =====
@@ -174,12 +174,12 @@ out. Locations are in um in each level's own coordinates.
 ====  ===========  ===  =====  ==================================  ================
 Rail  Level        Run  mV     Instance                            Location
 ====  ===========  ===  =====  ==================================  ================
-VDD   weyburn_rcx  N08  3.70   ``u_band_fifo_2/u_sram/u_macro``    (61.13, 96.86)
-VDD   weyburn_rcx  N08  3.62   ``clkbuf_1_1__f_clk_dsp``           (48.38, 74.25)
-VDD   weyburn_rcx  N08  3.57   ``clkload0``                        (48.60, 74.25)
-VSS   weyburn_rcx  N08  5.56   ``u_band_fifo_0/u_sram/u_macro``    (12.68, 96.48)
-VSS   weyburn_rcx  N08  5.33   ``clksram_u_band_fifo_1``           (34.34, 117.72)
-VSS   weyburn_rcx  N08  5.08   ``clksram_u_band_fifo_0``           (22.73, 117.72)
+VDD   weyburn_rcx  N09  3.70   ``u_band_fifo_2/u_sram/u_macro``    (61.13, 96.86)
+VDD   weyburn_rcx  N09  3.62   ``clkbuf_1_1__f_clk_dsp``           (48.38, 74.25)
+VDD   weyburn_rcx  N09  3.57   ``clkload0``                        (48.60, 74.25)
+VSS   weyburn_rcx  N09  5.56   ``u_band_fifo_0/u_sram/u_macro``    (12.68, 96.48)
+VSS   weyburn_rcx  N09  5.32   ``clksram_u_band_fifo_1``           (34.34, 117.72)
+VSS   weyburn_rcx  N09  5.08   ``clksram_u_band_fifo_0``           (22.73, 117.72)
 VDD   rcx_port     N07  3.48   ``u_polyphase/history_i[1][247]``   (122.74, 5.67)
 VDD   rcx_port     N07  3.48   ``u_polyphase/_08401_``             (123.09, 5.67)
 VDD   rcx_port     N07  3.47   ``u_polyphase/history_i[1][230]``   (122.47, 5.67)
@@ -196,11 +196,11 @@ partition's flop names are given without their ``$_DFF_P_`` suffix.
 8. Writing the figures again
 ============================
 
-``make power_report TOP_RUN=N08 PORT_RUN=N07`` writes every figure above into
+``make power_report TOP_RUN=N09 PORT_RUN=N07`` writes every figure above into
 ``build/power_report/power_report.txt``, with the run names given. It runs
 ``scripts/power_ratio.sh`` on the databases in ``build/`` in a tree of links
 of its own, and then reads the results of the last whole signoff run of
-each level. It took 18 minutes for N08 and N07 on a loaded machine, most
+each level. It took 32 minutes for N09 and N07 on a loaded machine, most
 of them to build the gate-level simulation. With ``--report-only`` it reads
 the last
 measurement again in about a second.

@@ -72,8 +72,9 @@ ran in the working checkout on copies of C09's databases:
 - ``make handoff`` and ``make views``, committed at 7282b75, because the
   top's Liberty views and SDC changed with the new chains.
 - ``signoff run signoff/weyburn_rcx.toml --record`` on N09
-  (``n09_signoff_weyburn_rcx.txt``), then the top's ``--release`` run,
-  which had not ended when this record was written.
+  (``n09_signoff_weyburn_rcx.txt``), then the top's ``--release`` run, which
+  passed with 31 items and every figure equal to the record
+  (``n09_release_weyburn_rcx.txt``).
 - The own checks of ``scripts/signoff_all.sh``, each with the script and
   arguments that it uses there.
 

@@ -108,4 +108,4 @@ The records are:
 * N01 to N03, release 2.0 area measured and recovered in synthesis (n01_n03_area.rst)
 * N04 and N05, release 2.0 first full pass of both levels (n04_n05_first_pass.rst)
 * N07 and N08, release 2.0 second pass of both levels from an empty build folder, both signed off with ``--record``, the top after its port-buffer routing ECO, with the view check, power report and hold shift (n07_n08_release.rst, n07_signoff_rcx_port.txt, n08_signoff_weyburn_rcx.txt, n08_check_views.txt, n08_power_report.txt, n08_power_ratio_selftest.txt)
-* C09 and N09, ``RECORD=1 make signoff`` in a clean clone of 06a47a1, stopped after its layout, which rebuilt N07 byte for byte and built the top again from its tree on balanced scan chains (N09); the partition's ``--release`` run, the top's ``--record`` run and the own checks on copies of its databases (c09_n09_balance.rst, c09_release_rcx_port.txt, n09_signoff_weyburn_rcx.txt, n09_scan_flush_selftest.txt, n09_power_report.txt, n09_weyburn_rcx_routed.png)
+* C09 and N09, ``RECORD=1 make signoff`` in a clean clone of 06a47a1, stopped after its layout, which rebuilt N07 byte for byte and built the top again from its tree on balanced scan chains (N09); the partition's ``--release`` run, the top's ``--record`` and ``--release`` runs and the own checks on copies of its databases (c09_n09_balance.rst, c09_release_rcx_port.txt, n09_signoff_weyburn_rcx.txt, n09_release_weyburn_rcx.txt, n09_scan_flush_selftest.txt, n09_power_report.txt, n09_weyburn_rcx_routed.png)

@@ -23,7 +23,8 @@ layout passes (`runs/c09_n09_balance.rst`). The clone rebuilt the
 partition byte for byte as N07. Its `make signoff` was stopped after the
 layout, and the sign-off runs and own checks were run side by side on
 copies of its databases, with the commands that `scripts/signoff_all.sh`
-uses. The top's `--release` run on N09 had not ended at this commit. The
+uses. The top's `--release` run on N09 also gave SIGNOFF PASS, with 31
+items and its record matching (`runs/n09_release_weyburn_rcx.txt`). The
 design counts as signed off once one `make signoff` gives this as a
 single run, which release 2.0 has not had yet.
 
@@ -138,9 +139,8 @@ Open:
 - No `make signoff` has run as one piece to its end on release 2.0. C09
   rebuilt both databases as one `make signoff` and was stopped after the
   layout, and its sign-off steps ran by hand on copies of its databases.
-  The top's `--release` run on N09 had not ended at this commit, and its
-  `--record` run read the partition's run from the `--release` folder
-  copied to `build/signoff/rcx_port`.
+  The top's `--record` and `--release` runs read the partition's run from
+  its `--release` folder copied to `build/signoff/rcx_port`.
 - Partition mutant 23 (the load condition of busy held at 0 in the logic
   of busy alone) survives. It delays busy by one cycle, under the frame
   valid bit that holds the gate open in that cycle, so by its trace it
